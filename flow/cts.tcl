@@ -42,6 +42,30 @@ set trunk [get_cells -of_objects [get_pins -of_objects $root_net -filter "direct
 set trunk_net [get_nets -of_objects [get_pins -of_objects $trunk -filter "direction == output"]]
 puts "clock root [get_full_name $root] drives [llength [get_pins -of_objects $root_net -filter {direction == input}]] pins,\
   trunk [get_full_name $trunk] drives [get_full_name $trunk_net]"
+
+# The trunk and each branch gate drive registers and further clock gates. The registers move to a
+# net of their own, so that the balancing below can delay them apart from the gated subtrees.
+set split_nets {}
+set split_count 0
+foreach driver [concat [list [get_pins -of_objects $trunk -filter "direction == output"]] [lmap name $branch_gates {get_pins $name/GCLK}]] {
+  set net [get_nets -of_objects $driver]
+  set register_loads {}
+  set gate_loads 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} {
+      incr gate_loads
+    } else {
+      lappend register_loads $pin
+    }
+  }
+  if {$gate_loads == 0 || [llength $register_loads] == 0} continue
+  lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] x y
+  incr split_count
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $register_loads -location [list $x [expr {$y + 2 * $row_height}]] \
+    -buffer_name clock_split_${split_count}_ -net_name clock_split_${split_count}_
+  lappend split_nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells clock_split_${split_count}_*] -filter "direction == output"]]]
+  puts "clock split: [llength $register_loads] register pins of [get_full_name $net] apart from $gate_loads clock gates"
+}
 detailed_placement
 
 # The tree builder moves a clock gate to the middle of its sinks, so the branch gates are held firm
@@ -61,7 +85,7 @@ set clock_buffer_distance 100
 
 # The tree builder skips a net that one of its own buffer types already drives, so the trunk
 # buffer (sg13g2_buf_16) stays out of its list, and the trunk and every gated or muxed net are named.
-set tree_nets [get_full_name $trunk_net]
+set tree_nets [concat [list [get_full_name $trunk_net]] $split_nets]
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_1"] -filter "lib_pin_name == GCLK"] {
   lappend tree_nets [get_full_name [get_nets -of_objects $pin]]
 }
@@ -87,6 +111,14 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree 7_cts_tree
+
+# delay chains at the group roots, then the macros' clock pins ahead of their registers
+source $flow_dir/clock_balance.tcl
+balance_clock_tree 5
+align_macro_clocks 0.4 3
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree 7_cts_balanced
 
 # repair at both corners
 set hold_slack_margin 0.05

@@ -18,17 +18,20 @@ estimate_parasitics -global_routing
 report_corners 8_groute_initial
 
 # Nets that detour around the macro rows carry up to 0.3 pF on one-unit drivers, which placement
-# estimates missed. Electrical repair with global-route parasitics buffers them. It takes about
-# 25 minutes, and setup repair at this stage is left out for its run time.
+# estimates missed. Electrical repair with global-route parasitics buffers them, and setup and hold
+# are repaired on the same parasitics at both corners.
 repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners 8_groute_repaired
 
-# antennas
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+# The first routed database met the antenna rule at global route with a margin of 10% and broke
+# it on 19 nets after detailed routing, so the margin is 30%.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_placement -verbose
 
 # Decap goes in before detailed routing, where IHP's M1.b stays clean. The placer fills every gap

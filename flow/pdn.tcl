@@ -18,9 +18,12 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -ext
 
 # Metal5 runs across the macros too, where it meets their Metal4 supply stripes. Each strap sits in
 # the middle of a row, because nearer a rail pdngen drops that rail's stacked via to TopMetal1.
+# pdngen's offset places the strap's centre line. With the offset at the strap's lower edge, the
+# straps stood 0.18 um from the Metal5 landing of each rail's stacked via where a TopMetal1 stripe
+# crosses (1,082 M5.b markers in the first routed database, rule 0.21 um); centred they keep 0.88 um.
 add_pdn_stripe -grid core_grid -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
   -spacing [expr {$metal5_pitch / 2.0 - $metal5_width}] \
-  -offset [expr {3 * $row_height + ($row_height - $metal5_width) / 2.0}] -extend_to_core_ring
+  -offset [expr {3 * $row_height + $row_height / 2.0}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -spacing [expr {$topmetal1_pitch / 2.0 - $topmetal1_width}] -offset [expr {$topmetal1_pitch / 4.0}] \
   -extend_to_core_ring
@@ -62,13 +65,53 @@ proc shapes_on {layer} {
   return $found
 }
 
+# TopVia2 cut areas that pdngen has already placed on a net: each via's outline less the 0.5 um
+# enclosure. Where a core stripe meets the ring under a pad strap, pdngen's own via array lies inside
+# the strap, and cuts of both arrays overlapped (TV2.a 228 and TV2.b 708 markers in the first routed
+# database).
+proc topvia2_cut_areas {net} {
+  set areas {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      if {[[$via getTopLayer] getName] ne "TopMetal2" || [[$via getBottomLayer] getName] ne "TopMetal1"} continue
+      lassign [box_um $shape] x0 y0 x1 y1
+      lappend areas [list [expr {$x0 + 0.5}] [expr {$y0 + 0.5}] [expr {$x1 - 0.5}] [expr {$y1 - 0.5}]]
+    }
+  }
+  return $areas
+}
+
+# TopVia2 cuts (0.9 um, 1.96 um pitch) over the box, none nearer than the rule's 1.06 um to a cut
+# that is already there
 proc via_array {swire box} {
   set via [[[ord::get_db_block] getTech] findVia TopVia2EWNS]
+  set existing [topvia2_cut_areas [$swire getNet]]
+  set skipped 0
   lassign $box x0 y0 x1 y1
   for {set x [expr {$x0 + 1.0}]} {$x <= $x1 - 1.0} {set x [expr {$x + 1.96}]} {
     for {set y [expr {$y0 + 1.0}]} {$y <= $y1 - 1.0} {set y [expr {$y + 1.96}]} {
-      odb::dbSBox_create $swire $via [dbu $x] [dbu $y] STRIPE
+      set clear 1
+      foreach area $existing {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x + 0.45 + 1.06 > $ax0 && $x - 0.45 - 1.06 < $ax1 && $y + 0.45 + 1.06 > $ay0 && $y - 0.45 - 1.06 < $ay1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $via [dbu $x] [dbu $y] STRIPE
+      } else {
+        incr skipped
+      }
     }
+  }
+  if {$skipped > 0} {
+    puts "via array on [[$swire getNet] getName]: $skipped cuts left out beside pdngen's vias"
   }
 }
 

@@ -1,5 +1,5 @@
 FLOW_SDC ?= constraints/func.sdc
-PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route finish gds
+PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route eco finish gds
 PLACED_ODB := $(FLOW)/5_gplace.odb
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/common.tcl)
 PHYSICAL_LOGS := $(FLOW)/logs
@@ -21,6 +21,7 @@ place: $(FLOW)/6_place.odb $(FLOW)/reports/6_place.png $(FLOW)/reports/6_place_c
 cts: $(FLOW)/7_cts.odb
 groute: $(FLOW)/8_groute.odb
 route: $(FLOW)/8_route.odb
+eco: $(FLOW)/8_eco.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds $(FLOW)/reports/final.png
 
@@ -66,7 +67,7 @@ floorplan-check-test: $(PLACED_ODB) scripts/rotate_macro.tcl scripts/check_floor
 	grep -q '^orientation  FAIL' $(FLOW)/test/rotated_check.txt
 	grep '^orientation' $(FLOW)/test/rotated_check.txt
 
-$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/cts.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+$(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PHYSICAL_LOGS)/7_cts.log
 	for corner in slow fast; do \
 	  TX_STAGE=7_cts TX_CORNER=$$corner $(OPENROAD) flow/tx_report.tcl > $(PHYSICAL_LOGS)/7_cts_tx_$$corner.log 2>&1; \
@@ -78,7 +79,12 @@ $(FLOW)/8_groute.odb: $(FLOW)/7_cts.odb flow/groute.tcl flow/clock_report.tcl $(
 $(FLOW)/8_route.odb: $(FLOW)/8_groute.odb flow/route.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_route.log
 
-$(FLOW)/final.odb: $(FLOW)/8_route.odb flow/finish.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+# repair on the extracted routed database
+$(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+	EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_route_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_eco.log
+
+$(FLOW)/final.odb: $(FLOW)/8_eco.odb flow/finish.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYSICAL_LOGS)/9_finish.log
 	for corner in slow fast; do \
 	  TX_STAGE=final TX_CORNER=$$corner $(OPENROAD) flow/tx_report.tcl > $(PHYSICAL_LOGS)/9_finish_tx_$$corner.log 2>&1; \

@@ -130,6 +130,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout flow, and the functional comparison holds both test inputs low"
 
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain passes a lockup latch (sg13g2_dllrq_1, open while its clock is low) where it leaves one clock's registers for another's, so that a shift edge that reaches the next domain late cannot take the new bit"
+
 # the supplies are fed where their pins lie, on the bond pads of the four VDD and four VSS
 # pads, so no other sources are named
 [power]

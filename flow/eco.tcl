@@ -1,0 +1,91 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/report.tcl
+source $flow_dir/clock_report.tcl
+
+# Timing and antenna repair on the routed database, with the extracted parasitics of the routed
+# wires. Nets without a SPEF entry (new or changed by the repair) take placement estimates.
+load_stage $build_dir/8_route.odb {slow fast}
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+read_spef -corner slow $build_dir/8_route.spef
+read_spef -corner fast $build_dir/8_route.spef
+report_corners 8_eco_initial
+
+# room for repair cells
+# Decap and fill took every site before routing. Fill cells and every third decap cell come out,
+# and fill cells go back once routing is done, so decap stays above half of the filler area.
+set removed 0
+set decap_index 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  } elseif {[string match sg13g2_decap_* $master] && [incr decap_index] % 3 == 0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed filler cells removed"
+
+# snapshot of the cells, to find the nets that the repair touches
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
+repair_timing -hold -hold_margin 0.03 -max_utilization 72 -max_buffer_percent 10
+detailed_placement
+
+# Every net on a new, moved or resized cell loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 40 -verbose 1
+
+# antennas on the routed wires, with the freed sites for diodes
+for {set round 1} {$round <= 2} {incr round} {
+  sta::redirect_string_begin
+  set violations [check_antennas]
+  sta::redirect_string_end
+  puts "eco: antenna round $round, $violations nets over the rule"
+  if {$violations == 0} break
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 40 -verbose 1
+}
+sta::redirect_file_begin $report_dir/8_eco_antenna.rpt
+check_antennas -verbose
+sta::redirect_file_end
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement -verbose
+save_stage 8_eco
+write_area_report 8_eco
+estimate_parasitics -placement
+report_corners 8_eco_estimate
