@@ -95,6 +95,13 @@ proc read_checked_sdc {path} {
   }
 }
 
+# With both corners in one session the forwarded tx_clk takes a mix of their latencies, and its
+# outputs read about 3 to 5 ns short at the slow corner. The repair sessions leave those outputs
+# out; flow/tx_report.tcl times them one corner at a time, as sign-off does.
+proc mute_forwarded_outputs {} {
+  set_false_path -to [get_ports {tx_data[*] tx_strobe}]
+}
+
 proc load_stage {odb corners} {
   set_thread_count 4
   read_libraries $corners
@@ -151,6 +158,9 @@ set target_utilization 52.0
 
 # Repair at placement adds about two points; the tolerance leaves room for it.
 set utilization_tolerance 4.0
+
+# The tree, hold buffers and repairs add cells after the floorplan; the repairs stop at this ceiling.
+set final_utilization_limit 70.0
 set macro_channel 130.0
 set bank_gap 44.0
 set keepout_pin_edge 20.0

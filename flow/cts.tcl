@@ -109,6 +109,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+mute_forwarded_outputs
 estimate_parasitics -placement
 report_clock_tree 7_cts_tree
 

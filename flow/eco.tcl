@@ -3,13 +3,13 @@ source $flow_dir/report.tcl
 source $flow_dir/clock_report.tcl
 
 # Timing and antenna repair on the routed database, with the extracted parasitics of the routed
-# wires. Nets without a SPEF entry (new or changed by the repair) take placement estimates.
+# wires. The resizer takes global-route estimates for the nets that it changes.
 load_stage $build_dir/8_route.odb {slow fast}
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+mute_forwarded_outputs
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
 read_spef -corner slow $build_dir/8_route.spef
 read_spef -corner fast $build_dir/8_route.spef
 report_corners 8_eco_initial

@@ -4,6 +4,7 @@ source $flow_dir/clock_report.tcl
 
 load_stage $build_dir/7_cts.odb {slow fast}
 set_propagated_clock [all_clocks]
+mute_forwarded_outputs
 set_dont_use $dont_use_cells
 
 # Metal2 carries most pin access, so it gets the largest share held back.

@@ -168,9 +168,12 @@ module carillon_exc_tb;
     join_none
   end
 
+  // A simulator that starts clk at 1 sees a falling edge when it is set to 0 at time 0, which
+  // would put cycle one ahead of the clock for the whole run.
   initial cycle = 0;
   always @(negedge clk)
-    cycle <= cycle + 1;
+    if ($realtime > 0.0)
+      cycle <= cycle + 1;
 
   // common checking
 
