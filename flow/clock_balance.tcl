@@ -12,8 +12,29 @@ set balance_cells {
   sg13g2_buf_8 0.16
 }
 set balance_tolerance 0.08
+set balance_parasitics placement
 set macro_tolerance 0.05
 set balance_count 0
+
+# At global route the cells go in on placement estimates, because insert_buffer crashed in the
+# legaliser (SIGFPE in pointOffMacro) inside an incremental global route. They are legalised and
+# the design is routed again before the next estimate.
+proc balance_estimate {} {
+  estimate_parasitics -$::balance_parasitics
+}
+
+proc balance_edit_begin {} {
+  if {$::balance_parasitics eq "global_routing"} {
+    estimate_parasitics -placement
+  }
+}
+
+proc balance_edit_end {} {
+  if {$::balance_parasitics eq "global_routing"} {
+    detailed_placement
+    global_route -allow_congestion
+  }
+}
 
 proc is_clock_buffer {inst} {
   set master [[$inst getMaster] getName]
@@ -123,7 +144,7 @@ proc insert_delay {root delay} {
 }
 
 proc balance_round {round} {
-  estimate_parasitics -placement
+  balance_estimate
   lassign [clock_groups] arrival_list parent_list
   array set arrivals $arrival_list
   array set parent $parent_list
@@ -162,6 +183,7 @@ proc balance_round {round} {
     lappend ordered [list $depth $root]
   }
   array set taken {}
+  balance_edit_begin
   foreach item [lsort -integer -index 0 $ordered] {
     set root [lindex $item 1]
     set above 0.0
@@ -177,6 +199,7 @@ proc balance_round {round} {
       incr inserted [insert_delay $root $delay]
     }
   }
+  balance_edit_end
   puts [format "clock balance round %d: %d groups, target %.3f ns, largest shortfall %.3f ns, %d cells inserted" \
     $round [array size mean] $target $spread $inserted]
   return $inserted
@@ -186,7 +209,7 @@ proc balance_clock_tree {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     if {[balance_round $round] == 0} break
   }
-  estimate_parasitics -placement
+  balance_estimate
 }
 
 # Each macro's clock pins that share a net (the functional and the BIST clock pins are on two
@@ -200,7 +223,8 @@ proc align_macro_clocks {lead rounds} {
 
 proc align_macro_round {lead} {
   set inserted 0
-  estimate_parasitics -placement
+  balance_estimate
+  balance_edit_begin
   set registers [register_arrivals]
   foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     set inst [sta::sta_to_db_inst $cell]
@@ -253,6 +277,7 @@ proc align_macro_round {lead} {
       incr inserted [llength $cells]
     }
   }
-  estimate_parasitics -placement
+  balance_edit_end
+  balance_estimate
   return $inserted
 }

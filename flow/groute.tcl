@@ -17,6 +17,16 @@ file delete -force $report_dir/8_groute_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/8_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_corners 8_groute_initial
+report_clock_tree 8_groute_initial
+
+# Routed clock wires detour around the macro rows, which moves the groups apart again. The tree is
+# balanced a second time on global-route parasitics, then the macros' clock pins.
+source $flow_dir/clock_balance.tcl
+set balance_parasitics global_routing
+balance_clock_tree 2
+align_macro_clocks 0.4 1
+report_corners 8_groute_balanced
+report_clock_tree 8_groute_balanced
 
 # Nets that detour around the macro rows carry up to 0.3 pF on one-unit drivers, which placement
 # estimates missed. Electrical repair with global-route parasitics buffers them, and setup and hold

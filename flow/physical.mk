@@ -11,7 +11,7 @@ export FLOW_SDC := $(abspath $(FLOW_SDC))
 
 FLOW_COMMON := flow/common.tcl flow/report.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: $(PHYSICAL_STAGES) floorplan-check floorplan-check-test signoff
+.PHONY: $(PHYSICAL_STAGES) floorplan-check floorplan-check-test signoff project-checks
 
 floorplan: $(FLOW)/2_floorplan.odb
 scan: $(FLOW)/3_scan.odb
@@ -73,7 +73,7 @@ $(FLOW)/7_cts.odb: $(FLOW)/6_place.odb flow/cts.tcl flow/clock_balance.tcl flow/
 	  TX_STAGE=7_cts TX_CORNER=$$corner $(OPENROAD) flow/tx_report.tcl > $(PHYSICAL_LOGS)/7_cts_tx_$$corner.log 2>&1; \
 	done
 
-$(FLOW)/8_groute.odb: $(FLOW)/7_cts.odb flow/groute.tcl flow/clock_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+$(FLOW)/8_groute.odb: $(FLOW)/7_cts.odb flow/groute.tcl flow/clock_balance.tcl flow/clock_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_groute.log
 
 $(FLOW)/8_route.odb: $(FLOW)/8_groute.odb flow/route.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
@@ -106,6 +106,22 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 $(FLOW)/reports/final.png: $(FLOW)/final.odb flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW)/final.def -rd image=$@ 2>&1 | tee $(PHYSICAL_LOGS)/final_picture.log
 
-# the full sign-off on this flow's files, all modes and corners
+# The full sign-off on this flow's files, all modes and corners, and the project's own checks of
+# what sign-off does not measure. Every part runs, and the target fails if any part fails.
+PROJECT_CHECKS := layout-checks gate-checks four-state
+
 signoff: $(FLOW)/final.odb $(FLOW)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff -j $(NUM_THREADS) 2>&1 | tee $(PHYSICAL_LOGS)/signoff.log
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(PHYSICAL_LOGS)/signoff.log || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory FLOW=$(FLOW) $$check 2>&1 | tee $(PHYSICAL_LOGS)/$$check.log || { status=1; echo "FAILED $$check"; }; \
+	done; \
+	exit $$status
+
+project-checks:
+	status=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory FLOW=$(FLOW) $$check || { status=1; echo "FAILED $$check"; }; \
+	done; \
+	exit $$status
