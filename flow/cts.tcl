@@ -43,28 +43,34 @@ set trunk_net [get_nets -of_objects [get_pins -of_objects $trunk -filter "direct
 puts "clock root [get_full_name $root] drives [llength [get_pins -of_objects $root_net -filter {direction == input}]] pins,\
   trunk [get_full_name $trunk] drives [get_full_name $trunk_net]"
 
-# The trunk and each branch gate drive registers and further clock gates. The registers move to a
-# net of their own, so that the balancing below can delay them apart from the gated subtrees.
+# The trunk and each branch gate drive registers and further clock gates. Each gets a local
+# sg13g2_buf_16 for its registers and one for its clock gates, so that the balancing below can
+# delay the registers apart from the gated subtrees, and so that a branch gate (sg13g2_slgcp_1)
+# never drives a long wire: at global route of the first balanced tree the transform gate drove
+# 0.28 pF with a slew of 1.76 ns and came out 2 ns late.
 set split_nets {}
 set split_count 0
 foreach driver [concat [list [get_pins -of_objects $trunk -filter "direction == output"]] [lmap name $branch_gates {get_pins $name/GCLK}]] {
   set net [get_nets -of_objects $driver]
   set register_loads {}
-  set gate_loads 0
+  set gate_loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} {
-      incr gate_loads
+      lappend gate_loads $pin
     } else {
       lappend register_loads $pin
     }
   }
-  if {$gate_loads == 0 || [llength $register_loads] == 0} continue
   lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] x y
-  incr split_count
-  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $register_loads -location [list $x [expr {$y + 2 * $row_height}]] \
-    -buffer_name clock_split_${split_count}_ -net_name clock_split_${split_count}_
-  lappend split_nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells clock_split_${split_count}_*] -filter "direction == output"]]]
-  puts "clock split: [llength $register_loads] register pins of [get_full_name $net] apart from $gate_loads clock gates"
+  foreach {kind loads} [list split $register_loads gates $gate_loads] {
+    if {[llength $loads] == 0} continue
+    incr split_count
+    set name clock_${kind}_${split_count}_
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $loads -location [list $x [expr {$y + ($split_count % 3 + 1) * $row_height}]] \
+      -buffer_name $name -net_name $name
+    lappend split_nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $name*] -filter "direction == output"]]]
+    puts "clock $kind: [llength $loads] pins of [get_full_name $net]"
+  }
 }
 detailed_placement
 
@@ -85,8 +91,9 @@ set clock_buffer_distance 100
 
 # The tree builder skips a net that one of its own buffer types already drives, so the trunk
 # buffer (sg13g2_buf_16) stays out of its list, and the trunk and every gated or muxed net are named.
-set tree_nets [concat [list [get_full_name $trunk_net]] $split_nets]
+set tree_nets $split_nets
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_1"] -filter "lib_pin_name == GCLK"] {
+  if {[lsearch -exact $branch_gates [get_full_name [get_cells -of_objects $pin]]] >= 0} continue
   lappend tree_nets [get_full_name [get_nets -of_objects $pin]]
 }
 foreach pattern {*u_host_clock_mux* *u_spi_clock_mux*} {
