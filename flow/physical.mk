@@ -11,7 +11,7 @@ export FLOW_SDC := $(abspath $(FLOW_SDC))
 
 FLOW_COMMON := flow/common.tcl flow/report.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: $(PHYSICAL_STAGES) floorplan-check floorplan-check-test signoff project-checks
+.PHONY: $(PHYSICAL_STAGES) floorplan-check floorplan-check-test signoff project-checks fill-check-test
 
 floorplan: $(FLOW)/2_floorplan.odb
 scan: $(FLOW)/3_scan.odb
@@ -91,17 +91,24 @@ $(FLOW)/final.odb: $(FLOW)/8_eco.odb flow/finish.tcl flow/clock_report.tcl flow/
 	done
 
 # The GDS is streamed from the DEF with the kit's cells, pads and SRAMs merged in. The seal ring
-# and the metal fill go into the top cell. The kit's Activ and poly fill runs flat over the whole die
-# and is left out (no_activ) for its run time, so those densities rest on the cells alone.
+# comes from the kit's script, and flow/fill.py adds Activ, GatPoly and metal fill in tiles: the
+# kit's filler left Activ at 34% and GatPoly at 13% of the die and the middle Metal2 to Metal5
+# windows under 25%.
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py flow/fill.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $(FLOW)/stream.gds 2>&1 | tee $(PHYSICAL_LOGS)/10_stream.log
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FLOW)/stream.gds \
 	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$(FLOW)/sealed.gds 2>&1 | tee $(PHYSICAL_LOGS)/10_sealring.log
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$@ $(FLOW)/sealed.gds \
+	klayout -zz -r flow/fill.py -rd input=$(FLOW)/sealed.gds -rd output=$@ -rd threads=4 \
 	  2>&1 | tee $(PHYSICAL_LOGS)/10_fill.log
+
+# the fill script's density summary must reject the unfilled sealed GDS
+fill-check-test: $(FLOW)/final.gds
+	if klayout -zz -r flow/fill.py -rd input=$(FLOW)/sealed.gds > $(PHYSICAL_LOGS)/fill_check_test.log 2>&1; then \
+	  echo "the fill density summary passed an unfilled GDS"; exit 1; fi
+	grep -q 'FAIL global' $(PHYSICAL_LOGS)/fill_check_test.log
 
 $(FLOW)/reports/final.png: $(FLOW)/final.odb flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(FLOW)/final.def -rd image=$@ 2>&1 | tee $(PHYSICAL_LOGS)/final_picture.log
