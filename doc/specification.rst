@@ -759,3 +759,16 @@ clock tree and repair, which add 15 to 20%. The pad ring adds 180 um of I/O
 cells, a 70 um bond pad and 70 um to the seal ring on each side. The core and
 die sizes that the floorplan uses, and the utilization measured on the placed
 design, are recorded with the runs.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. At freeze
+the synthesized netlist has 32,422 standard cells (30,034 without buffers and
+tie cells) with 516,220 um2 of cell area, and the macros take 1,435,783 um2.
+At 52% utilization these need a core of 3.754 mm2, 1,937.5 um square, and a
+die of 2,663 um with the 362.9 um of pad ring, bond pads and seal ring on each
+side. The floorplan uses a core of 1,944.0 x 1,942.9 um in a 2,670 um die,
+51.7% at the floorplan, 53.9% after scan insertion and 55.6% after placement
+repair. A later RTL change needs a reason from a report, a review or a failing
+test, and its commit names it.

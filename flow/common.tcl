@@ -103,7 +103,7 @@ proc mute_forwarded_outputs {} {
 }
 
 proc load_stage {odb corners} {
-  set_thread_count 4
+  set_thread_count [env_or NUM_THREADS 4]
   read_libraries $corners
   read_db $odb
   read_checked_sdc $::sdc_file

@@ -38,6 +38,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock wires that detour around the macro rows leave some leaf buffers with slow edges at the
+# register pins. Each clock buffer that drives a pin slower than 0.18 ns at the slow corner (about
+# the 150 ps that sign-off allows at typical) becomes sg13g2_buf_16.
+set clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < 0.18} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  if {[get_property $cell ref_name] in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+    dict set clock_drivers [get_full_name $cell] 1
+  }
+}
+foreach name [dict keys $clock_drivers] {
+  replace_cell [get_cells $name] sg13g2_buf_16
+}
+puts "eco: [dict size $clock_drivers] clock buffers made sg13g2_buf_16"
+
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
 repair_timing -hold -hold_margin 0.03 -max_utilization 72 -max_buffer_percent 10

@@ -1,5 +1,5 @@
 FLOW_SDC ?= constraints/func.sdc
-PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route eco finish gds
+PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route eco reroute finish gds
 PLACED_ODB := $(FLOW)/5_gplace.odb
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/common.tcl)
 PHYSICAL_LOGS := $(FLOW)/logs
@@ -22,6 +22,7 @@ cts: $(FLOW)/7_cts.odb
 groute: $(FLOW)/8_groute.odb
 route: $(FLOW)/8_route.odb
 eco: $(FLOW)/8_eco.odb
+reroute: $(FLOW)/8_clean.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds $(FLOW)/reports/final.png
 
@@ -84,7 +85,11 @@ $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMM
 	EXTRACT_STAGE=8_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_route_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_eco.log
 
-$(FLOW)/final.odb: $(FLOW)/8_eco.odb flow/finish.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+# the nets that the repair stage's route left with violations, routed again
+$(FLOW)/8_clean.odb: $(FLOW)/8_eco.odb flow/clean.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+	$(OPENROAD) flow/clean.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_clean.log
+
+$(FLOW)/final.odb: $(FLOW)/8_clean.odb flow/finish.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYSICAL_LOGS)/9_finish.log
 	for corner in slow fast; do \
 	  TX_STAGE=final TX_CORNER=$$corner $(OPENROAD) flow/tx_report.tcl > $(PHYSICAL_LOGS)/9_finish_tx_$$corner.log 2>&1; \
@@ -115,11 +120,12 @@ $(FLOW)/reports/final.png: $(FLOW)/final.odb flow/picture.py
 
 # The full sign-off on this flow's files, all modes and corners, and the project's own checks of
 # what sign-off does not measure. Every part runs, and the target fails if any part fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 PROJECT_CHECKS := layout-checks gate-checks four-state fill-check-test
 
 signoff: $(FLOW)/final.odb $(FLOW)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(PHYSICAL_LOGS)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW) --out $(FLOW)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(PHYSICAL_LOGS)/signoff.log || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory FLOW=$(FLOW) $$check 2>&1 | tee $(PHYSICAL_LOGS)/$$check.log || { status=1; echo "FAILED $$check"; }; \
