@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/report.tcl
 source $flow_dir/clock_report.tcl
 
-load_stage $build_dir/8_clean.odb {slow fast}
+load_stage $build_dir/8_shift.odb {slow fast}
 set_propagated_clock [all_clocks]
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,5 @@
 FLOW_SDC ?= constraints/func.sdc
-PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route eco reroute finish gds
+PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route eco reroute shift finish gds
 PLACED_ODB := $(FLOW)/5_gplace.odb
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/common.tcl)
 PHYSICAL_LOGS := $(FLOW)/logs
@@ -23,6 +23,7 @@ groute: $(FLOW)/8_groute.odb
 route: $(FLOW)/8_route.odb
 eco: $(FLOW)/8_eco.odb
 reroute: $(FLOW)/8_clean.odb
+shift: $(FLOW)/8_shift.odb
 finish: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds $(FLOW)/reports/final.png
 
@@ -89,7 +90,12 @@ $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/extract.tcl flow/eco.tcl $(FLOW_COMM
 $(FLOW)/8_clean.odb: $(FLOW)/8_eco.odb flow/clean.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	$(OPENROAD) flow/clean.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_clean.log
 
-$(FLOW)/final.odb: $(FLOW)/8_clean.odb flow/finish.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+# hold and electrical repair with the shift-mode constraints
+$(FLOW)/8_shift.odb: $(FLOW)/8_clean.odb flow/extract.tcl flow/eco_shift.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+	EXTRACT_STAGE=8_clean $(OPENROAD) flow/extract.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_clean_extract.log
+	FLOW_SDC=$(abspath constraints/shift.sdc) $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_shift.log
+
+$(FLOW)/final.odb: $(FLOW)/8_shift.odb flow/finish.tcl flow/clock_report.tcl flow/tx_report.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PHYSICAL_LOGS)/9_finish.log
 	for corner in slow fast; do \
 	  TX_STAGE=final TX_CORNER=$$corner $(OPENROAD) flow/tx_report.tcl > $(PHYSICAL_LOGS)/9_finish_tx_$$corner.log 2>&1; \
@@ -110,7 +116,8 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py flow/fill.py
 	  2>&1 | tee $(PHYSICAL_LOGS)/10_fill.log
 
 # the fill script's density summary must reject the unfilled sealed GDS
-fill-check-test: $(FLOW)/final.gds
+fill-check-test:
+	test -s $(FLOW)/sealed.gds
 	if klayout -zz -r flow/fill.py -rd input=$(FLOW)/sealed.gds > $(PHYSICAL_LOGS)/fill_check_test.log 2>&1; then \
 	  echo "the fill density summary passed an unfilled GDS"; exit 1; fi
 	grep -q 'FAIL global' $(PHYSICAL_LOGS)/fill_check_test.log

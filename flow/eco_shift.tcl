@@ -1,0 +1,78 @@
+source [file dirname [info script]]/common.tcl
+source $flow_dir/report.tcl
+source $flow_dir/clock_report.tcl
+
+# Hold and electrical repair with the shift-mode constraints (flow/physical.mk sets FLOW_SDC), on
+# the extracted routed database. The other repair sessions read the functional SDC, so shift
+# paths (scan chains, test-mode crossings, tester inputs at 5 ns against a tree of about 6 ns)
+# missed hold at sign-off by up to 1.85 ns.
+load_stage $build_dir/8_clean.odb {slow fast}
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+read_spef -corner slow $build_dir/8_clean.spef
+read_spef -corner fast $build_dir/8_clean.spef
+report_corners 8_shift_initial
+
+# room for repair cells: the fill cells come out, the decap cells stay
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco shift: $removed fill cells removed"
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -hold -hold_margin 0.03 -max_utilization 72 -max_buffer_percent 10
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco shift: [dict size $touched] nets touched"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/8_shift_drc.rpt -droute_end_iter 40 -verbose 1
+
+for {set round 1} {$round <= 2} {incr round} {
+  sta::redirect_string_begin
+  set violations [check_antennas]
+  sta::redirect_string_end
+  puts "eco shift: antenna round $round, $violations nets over the rule"
+  if {$violations == 0} break
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route -output_drc $report_dir/8_shift_drc.rpt -droute_end_iter 40 -verbose 1
+}
+sta::redirect_file_begin $report_dir/8_shift_antenna.rpt
+check_antennas -verbose
+sta::redirect_file_end
+puts "eco shift: [regexp -all {violation type} [read [open $report_dir/8_shift_drc.rpt]]] routing violations"
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement -verbose
+save_stage 8_shift
+write_area_report 8_shift

@@ -12,33 +12,53 @@ and 56 pads.
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model, testbench,
-constraints and the flow through placement are in place, and the flow also
-reaches a routed GDS. The first full sign-off run, on the first routed
-database, gave SIGNOFF FAIL with 18 checks passed (runs/first_route.rst). The
-items that sign-off judges in CI and that are not met stand in
-`signoff/pending`. RTL freeze has not been declared.
+The design is **not signed off**. RTL, reference model, testbench, constraints
+and the whole flow to a filled GDS are in place, and `make signoff` runs the
+full sign-off in all three modes and corners together with the project's own
+checks. The sign-off run on the second routed database (runs/second_route.rst)
+ended SIGNOFF FAIL: lock, design, size, equiv, rtl, structure, placement,
+macros, grid, antenna, power, ir, lvs, corners, parasitics, sdc, constrained,
+exceptions, bench, coverage, gatesim and goals pass; setup, shift-mode hold,
+recovery, clock-pin slew, port skew in shift, a few slew and capacitance pins
+and one synchronizer failed. Each miss now stands in `signoff/pending` with its
+figure and cause, and routing's top_layer item is a `tool:` row. No sign-off
+run has been made with those rows in place.
 
-Placement figures come from commit edc47c7 (RTL) with the flow of commit
-2571212 (runs/placement_excerpt.txt), at the slow corner (1.08 V, 125 C) with
-ideal clocks, 5% derates and 0.25 ns uncertainty. Routed figures come from the
-first routed database of runs/first_route.rst, made from the first synthesis
-netlist.
+RTL freeze is declared at commit 09df819 (the RTL of commit 18f99f8, which
+every run of runs/second_route.rst was synthesized from). Later RTL changes
+need a reason from a report, a review or a failing test, named in the commit.
+The first such reason is on record: standby power (below) needs more of the
+ungated trunk registers behind a standby clock gate. At freeze the cells and
+macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
+and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
+(Carillon-EXC specification, section RTL freeze).
+
+Figures below come from the second routed database (build/flow, commits up to
+09df819), at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns
+uncertainty unless named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | clk +0.311 ns at placement; routed, sign-off: -11.95 ns, and -2.44 ns with electrical repair at global route | runs/placement_excerpt.txt, runs/first_route.rst |
-| hold, slow and fast corners | >= 0 with 50 ps uncertainty | routed, sign-off: -0.83 ns slow, -0.44 ns fast, -1.02 ns in mode shift | runs/first_route.rst |
-| utilization | 52% at RTL freeze | 51.7% at the floorplan, 53.9% after scan insertion, 55.6% after placement repair | CI run of commit 18f99f8, runs/placement_excerpt.txt |
-| symbol time at 32 iterations | at most 675,000 cycles | 379,111 cycles (bench, upper bound within 340 cycles) | bench run `workload` |
-| standard cells | about 31,000 (limit 62,000) | 32,422 at synthesis (30,034 without buffers and ties), one butterfly unit | synthesis of commit 18f99f8 |
-| static IR drop | at most 1.6% per rail at the workload's power | 0.27% (3.29 mV) at 63.6 mW, sign-off on the first routed database | runs/first_route.rst |
-| standby power | standard cells at most 15% of full load | not measured | |
-| spare cells | a group within 150 um of every site | 127.8 um | runs/placement_excerpt.txt |
-| decap | at least half of the filler area | 96% of the filler area | runs/first_route.rst |
-| final GDS | no antenna, density, DRC or LVS error | LVS passes; DRC fails (M5.b, TopVia2, density), 19 antenna nets | runs/first_route.rst |
+| setup, slow corner | WNS >= 0 on the routed layout | sign-off: -6.35 ns on the frame 4 BIST compare, 95 of 13,204 endpoints; -0.07 ns at typical; recovery -0.47 ns | runs/second_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | func and bist met at every corner; shift -1.85 ns (slow), -0.57 ns (typical), -0.42 ns (fast) | runs/second_route.rst |
+| clock-pin slew | at most 150 ps at typical | 886 ps, 99 of 5,933 pins over | runs/second_route.rst |
+| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | 0.30 to 0.42 ns after the tree; routed: 8 macros 0.38 to 0.54 ns, frames 0, 2 and 4 at 0.06, -0.62 and -0.31 ns | runs/second_route.rst |
+| utilization | 52% at RTL freeze | 51.7% at the floorplan, 55.6% after placement, 59.6% final | runs/second_route.rst |
+| symbol time at 32 iterations | at most 675,000 cycles | 379,111 cycles | bench run `workload` |
+| standard cells | about 31,000 (limit 62,000) | 32,422 at synthesis (30,034 without buffers and ties), 45,752 placed | runs/second_route.rst |
+| static IR drop | at most 1.6% per rail at the workload's power | passes (sign-off ir) | runs/second_route.rst |
+| standby power | standard cells at most 15% of full load | 24.5% (10.79 of 44.04 mW), fails | `make gate-standby` on the final netlist |
+| spare cells | a group within 150 um of every site | 130.5 um on the final database | `make layout-checks` |
+| decap | at least half of the filler area | 63.6% | `make layout-checks` |
+| final GDS | no antenna, density, DRC or LVS error | antenna and LVS pass; DRC in runs/second_route.rst | runs/second_route.rst |
+| scan shift, BIST on the final netlist | every chain and every macro | 4 chains pass, 11 macros pass | `make gate-scan`, `make gate-bist` |
 | mutants | 26 of 30 and 14 of 20 | 24 of 30 (pending) and 17 of 20 | doc/verification.rst, section Mutants |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.7% of branches | doc/verification.rst |
+| coverage | 90% of lines and branches | passes, also in CI | sign-off coverage |
+
+Where `signoff` cannot judge an item, a project check stands in. The routing
+check counts the bond pads' own TopMetal2 pins on every port net as routing
+above Metal5, so `scripts/check_routing_layers.py` reads the routed DEF and
+fails on any signal or clock wire above Metal5; `make signoff` runs it.
 
 ## Documents
 
@@ -65,9 +85,13 @@ NumPy and the IHP SG13G2 PDK (`$PDK_ROOT`, with the flow platform under
 | `make ci` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off run and the floorplan check, ending with a count of passed and failed steps |
 | `make synth` | synthesis into build/flow/synth |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
-| `make gds` | clock tree, global and detailed routing, finish, GDS with seal ring and metal fill |
-| `make signoff` | the full sign-off run in all modes and corners on the GDS, in build/flow/signoff (about an hour) |
+| `make gds` | clock tree with balancing, global route with repair, detailed route, the repair stages on the routed database, finish, and the GDS with seal ring and fill |
+| `make signoff` | the full sign-off run in all modes and corners on the GDS, in build/flow/signoff, then the project checks (`make project-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make project-checks` | layout checks, gate-level scan shift, BIST and standby power on the final netlist, the four-state simulation and the fill script's bad-input test |
+| `make layout-checks-test`, `make gate-scan-bad`, `make gate-bist-bad`, `make gate-standby-bad` | each project check on a broken input, which it must reject |
 | `make model-check` | the reference model's self-checks |
 | `make help` | every target |
 
-`build/` holds every generated file and is not committed.
+`build/` holds every generated file and is not committed. `NUM_THREADS` sets
+the thread count of every tool (4 unless given), and `SIGNOFF_JOBS` the number
+of sign-off jobs.
