@@ -82,6 +82,14 @@ def cell_outlines():
     return outlines
 
 
+def bond_pads():
+    pads = pya.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("bondpad"):
+            pads.insert(instance.bbox())
+    return pads
+
+
 class TileData(pya.TileOutputReceiver):
     def __init__(self):
         self.tiles = {}
@@ -104,6 +112,11 @@ def free_area(inside, outlines):
     tiles.input("outlines", outlines)
     tiles.input("trans", top.begin_shapes_rec(layer(26, 0)))
     tiles.input("nomet", top.begin_shapes_rec(layer(160, 0)))
+
+    # Metal fill that touched a bond pad broke the recommended exit length (Pad.fR, 693 markers on
+    # the second routed database), so every pad keeps 10 um of metal fill away.
+    pads = bond_pads()
+    tiles.input("bondpads", pads)
     free, drawn = {}, {}
 
     # MFil.c 0.42 and TM*Fil.c 3.0 to drawn metal, MFil.d 1.0 and TM*Fil.d 4.9 to TRANS
@@ -118,7 +131,7 @@ def free_area(inside, outlines):
         tiles.queue(f"var metal = ({key} + {key}_pin).merged; "
                     f"_output(drawn_{key}, (metal & _tile).area); "
                     f"_output(free_{key}, (inside.sized(-{nm(1.0)}) & _tile) - metal.sized({nm(keep - space / 2)})"
-                    f" - trans.sized({nm(trans_keep - space / 2)}) - {key}_nofill - {key}_slit - nomet)")
+                    f" - trans.sized({nm(trans_keep - space / 2)}) - bondpads.sized({nm(10.0)}) - {key}_nofill - {key}_slit - nomet)")
 
     # Activ and GatPoly: the cells are kept out by their outlines, so only shapes drawn in the top
     # cell itself are read. The margin of 1.2 covers AFil.c/d/e and GFil.d/e/f.
