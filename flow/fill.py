@@ -113,8 +113,7 @@ def free_area(inside, outlines):
     tiles.input("trans", top.begin_shapes_rec(layer(26, 0)))
     tiles.input("nomet", top.begin_shapes_rec(layer(160, 0)))
 
-    # Metal fill that touched a bond pad broke the recommended exit length (Pad.fR, 693 markers on
-    # the second routed database), so every pad keeps 10 um of metal fill away.
+    # every bond pad keeps 10 um of metal fill away, clear of the recommended exit length (Pad.fR)
     pads = bond_pads()
     tiles.input("bondpads", pads)
     free, drawn = {}, {}

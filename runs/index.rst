@@ -83,3 +83,21 @@ folder.
      - not run
      - not kept
      - First route
+   * - RTL of commit 18f99f8, balanced tree, repair at global route and on the routed database (build/flow)
+     - GDS and sign-off, SIGNOFF FAIL with 23 checks passed
+     - -6.35 (sign-off, slow)
+     - -74.1 (flow, extracted)
+     - met in func and bist; -1.85 shift
+     - 0
+     - 0 router; KLayout 0
+     - 814,395
+     - Second route
+   * - same with hold repair in the shift constraints (build/flow2)
+     - GDS; sign-off started, not complete in the session
+     - -5.18 (flow, extracted)
+     - -74.3 (flow, extracted)
+     - 0.000 slow, -0.010 fast (flow, func)
+     - 0
+     - 0 router
+     - 816,074 (flow)
+     - Second route

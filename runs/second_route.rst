@@ -143,3 +143,89 @@ Fill and GDS
    * - Metal5
      - 51.41%
      - 42.66%
+
+The kit's density deck and fill rules were run on a GDS of this fill by the
+fill's own development, and the sign-off DRC below passed on the final GDS.
+
+Sign-off
+--------
+
+`signoff run signoff/carillon_exc.toml -D flow=build/flow --record` judged the
+final database in all three modes and at the three corners in 58 minutes on
+12 jobs, 57 of them in the density deck. The verdict::
+
+    SIGNOFF FAIL carillon_exc (not signed off): 23 passed; failed: crossings,
+    slack, clocks, electrical; open: mutants, routing; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+Passed: lock, design, size, equiv, rtl, structure, placement, macros, grid,
+antenna, power (72.5 mW), ir, drc (all 591 rules and the density table, with
+the 693 Pad.fR markers where a bond pad meets its I/O cell left inside the
+kit's cells), lvs (24 of 24), corners, parasitics, sdc, constrained,
+exceptions, bench, coverage, gatesim (24 of 24, synthesis and final netlist)
+and goals. Against the first routed database this is five more: rtl,
+structure, antenna, drc and gatesim.
+
+.. list-table:: Failing items of the second routed database
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - setup, func and bist, slow
+     - -6.35 ns, 95 of 13,204 endpoints; -0.07 ns at typical
+     - frame 4's read-data registers at the macro pins feed the collar's 64-bit compare (`bist_fail`) through 12 levels placed away from them
+   * - recovery, func and bist, slow
+     - -0.47 ns, 61 endpoints
+     - the datapath reset from the south centre to the frame buffer registers in the north band
+   * - output setup, func and bist, slow
+     - -0.32 ns, 2 endpoints
+     - frame 1 collar register to `scan_out[2]` across the die
+   * - hold, shift
+     - -1.85 ns slow, -0.57 ns typical, -0.42 ns fast
+     - no repair session read the shift constraints; tester inputs at 5 ns meet about 6 ns of clock insertion
+   * - removal, shift, slow
+     - -0.90 ns, 4 endpoints
+     - `rst_n` at the tester's 5 ns against the reset synchronizers' insertion
+   * - clock-pin slew, typical
+     - 886 ps, 99 of 5,933 pins over 150 ps
+     - leaf clock wires that detour around the macro rows
+   * - port skew, shift
+     - 1.29 ns against 1.2 ns, 14 port registers
+     - frames 0, 2 and 4 came out of the routed tree late
+   * - electrical
+     - 51 slew pins (slow), worst 9.36 ns; up to 37 pins over 300 fF
+     - nets that the repair on the routed database changed were estimated with wire loads
+   * - crossings, `pps`
+     - the first synchronizer stage feeds `scan_lockup_2_11`
+     - the scan stitch puts a lockup latch right after the first stage
+
+Project checks on the same database (`make project-checks`): every layout
+check passes (utilization 59.6%, spares 130.5 um, decap 63.6%, TopMetal2
+spacing, no wire above Metal5); the clock-transition check is not applicable,
+since no SDC sets a clock-path limit, and reads a worst clock-pin slew of
+0.885 ns at typical; the scan shift passes on all four chains and BIST on all
+11 macros; the four-state simulation passes; standby standard-cell power is
+10.79 mW, 24.5% of the workload's 44.04 mW, and fails the 15% limit, mostly in
+the clock (7.63 mW), since the trunk's registers and its balancing chains stay
+clocked in standby.
+
+Third pass (build/flow2)
+------------------------
+
+The shift stage (`flow/eco_shift.tcl`) reads the shift constraints on the
+extracted routed database, repaired 681 nets for hold and electrical rules,
+left no routing or antenna violation, and the final extraction then read hold
+0.000 ns (slow) and -0.010 ns (fast) in func with the same setup. Its sign-off
+run was started late in the session on a GDS whose metal fill keeps 10 um from
+the bond pads; its result is not part of this record.
+
+Not checked
+-----------
+
+- No sign-off run has been made with the rows of `signoff/pending` in place,
+  so the OPEN verdict that they should give is not shown by a run.
+- The stricter antenna deck was not run, nor were the kit's extra DRC rules.
+- Setup at global route and after routing was repaired by sizing only on the
+  frame 4 compare, and the clock slew at typical was not repaired beyond
+  upsizing drivers.
