@@ -223,6 +223,34 @@ edge of `clk` from 150 ns until 2,000 cycles after the read. It ends with
 `FOUR-STATE PASS` and exits 0, or prints the unknown outputs and exits 1. With
 `+no_reset`, `rst_n` is never asserted and the check fails, as it must.
 
+Gate-level checks
+-----------------
+
+Three checks in `tests/gate` simulate the final netlist of a flow folder, and
+`make signoff` runs them after the sign-off run. Their method is described in
+the gate-level checks document beside them.
+
+.. list-table:: Gate-level checks on the final netlist of the second routed database
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Broken input that it rejects
+   * - scan shift (`make gate-scan`)
+     - pass, four chains of 1,448 to 1,449 flops, each returning every bit after exactly its length
+     - one flop's scan enable tied low (run on the older netlist of the first routed database)
+   * - memory BIST (`make gate-bist`)
+     - pass, all 11 macros
+     - a stuck read bit in each macro in turn (older netlist)
+   * - standby power (`make gate-standby`)
+     - fail, 24.5% of full load against 15%
+     - the standby reports given as full load, and a missing activity file (older netlist)
+
+The bench's cycle count once started at a falling edge of `clk` at time 0 when
+a simulator initialised `clk` to 1, which placed `pps` pulses one cycle late in
+gate-level runs from such starts. The count now starts at the first edge after
+time 0.
+
 Mutants
 -------
 
