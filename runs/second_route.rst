@@ -217,8 +217,33 @@ The shift stage (`flow/eco_shift.tcl`) reads the shift constraints on the
 extracted routed database, repaired 681 nets for hold and electrical rules,
 left no routing or antenna violation, and the final extraction then read hold
 0.000 ns (slow) and -0.010 ns (fast) in func with the same setup. Its sign-off
-run was started late in the session on a GDS whose metal fill keeps 10 um from
-the bond pads; its result is not part of this record.
+run (`-D flow=build/flow2`) was started late in the session on a GDS whose
+metal fill keeps 10 um from the bond pads, and had not finished its decks when
+this record was written. Its timing checks had reported:
+
+.. list-table:: Timing of the third pass against the second, sign-off at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - Second route (build/flow)
+     - Third pass (build/flow2)
+   * - setup, func
+     - -6.35 ns, 95 endpoints
+     - -6.45 ns, 98 endpoints
+   * - hold, shift
+     - -1.85 ns, 50 endpoints; typical and fast fail
+     - -0.19 ns, 4 endpoints (host_data inputs); typical and fast pass
+   * - removal, shift
+     - -0.90 ns, 4 endpoints
+     - passes
+   * - recovery, func
+     - -0.47 ns, 61 endpoints
+     - -0.46 ns, 47 endpoints
+   * - electrical, slow
+     - 51 slew pins, worst 9.36 ns
+     - 41 slew pins, worst 9.46 ns
+
+runs/signoff.csv and `signoff/pending` follow the second route's complete run.
 
 Not checked
 -----------
