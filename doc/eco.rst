@@ -34,11 +34,14 @@ all named `spare_G_...` after the group number `G`.
      - inputs on `spare_G_low`, output open
    * - `spare_G_8`
      - `sg13g2_sdfrbpq_1`
-     - `CLK` on the ungated clock, `RESET_B` on `spare_G_high`, other inputs on `spare_G_low`
+     - `CLK` on the transform branch's gated clock, `RESET_B` on `spare_G_high`, other inputs on `spare_G_low`
 
 Every spare cell except the flop is marked dont_touch, so the repair stages
-never use or resize them. The flop is an ordinary sink of the clock tree and
-is timed with the rest of the design.
+never use or resize them. The flop is an ordinary sink of the clock tree
+behind the transform branch gate (`u_transform_gate`), is timed with the rest
+of the design, and stops with that branch in standby. A change that needs a
+flop on the ungated clock moves its `CLK` pin to a trunk leaf net in the same
+metal ECO.
 
 Running the stage
 -----------------

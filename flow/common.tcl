@@ -62,7 +62,7 @@ proc macro_liberty {master suffix} {
   return $copy
 }
 
-proc read_libraries {corners} {
+proc read_views {} {
   read_lef $::platform_dir/lef/sg13g2_tech.lef
   read_lef $::platform_dir/lef/sg13g2_stdcell.lef
   read_lef $::platform_dir/lef/sg13g2_io.lef
@@ -70,6 +70,10 @@ proc read_libraries {corners} {
   foreach master $::macro_masters {
     read_lef [macro_view $master lef]
   }
+}
+
+proc read_libraries {corners} {
+  read_views
   define_corners {*}$corners
   foreach corner $corners {
     array set suffix $::corner_suffix($corner)
@@ -248,6 +252,7 @@ set place_density 0.45
 set max_wire_length 1000.0
 set spare_pitch 200.0
 set spare_reach 150.0
+set spare_clock_gate u_core.u_clock_reset.u_transform_gate.u_cell
 set spare_cells {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1}
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set setup_slack_margin 0.0

@@ -176,6 +176,40 @@ foreach name $branch_gates {
 }
 detailed_placement
 
+# The tree builder gave the root buffer of one synthesis gate's net 16 loads in the fifth pass,
+# against IHP's fanout limit of 8. A tree buffer with more than 8 loads drives a new sg13g2_buf_8
+# for each group of up to 8 of them, taken in order of x, so that every load gets the same one
+# stage more and the balancing below sees the result.
+proc split_wide_clock_nets {limit} {
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      lassign [centre [[sta::sta_to_db_pin $pin] getInst]] x y
+      lappend loads [list $x $y [get_full_name $pin]]
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [mean [lmap item $group {lindex $item 0}]]
+      set y [mean [lmap item $group {lindex $item 1}]]
+      set pins [lmap item $group {lindex $item 2}]
+      incr split
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_fanout_$split -net_name clock_fanout_$split
+    }
+    puts "clock fanout: [$inst getName] drove [llength $loads] loads, now $groups buffers"
+  }
+  return $split
+}
+puts "clock fanout: [split_wide_clock_nets 8] buffers for tree nets over 8 loads"
+
 # Port budgets follow the built tree, so the constraints are read again once clocks propagate.
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -39,14 +39,16 @@ puts "$stage: $removed fill cells removed"
 set before [snapshot_cells]
 global_route -start_incremental
 
+set clock_pin_slew 0.16
 if {$mode eq "func"} {
   # Clock wires that detour round the macro rows leave some leaf buffers with slow edges at the
-  # register pins. Each clock buffer that drives a pin slower than 0.18 ns at the slow corner
-  # (about the 150 ps that sign-off allows at typical) becomes sg13g2_buf_16.
+  # register pins. Each clock buffer that drives a pin slower than 0.16 ns at the slow corner
+  # becomes sg13g2_buf_16. At 0.18 ns (about the 150 ps that sign-off allows at typical) the fifth
+  # pass ended with 4 pins at up to 169 ps, moved by the last round's own legalising and routing.
   set clock_drivers {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < 0.18} continue
+    if {$slew eq "" || $slew < $clock_pin_slew} continue
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {$driver eq ""} continue
     set cell [get_cells -of_objects $driver]
@@ -58,7 +60,7 @@ if {$mode eq "func"} {
     replace_cell [get_cells $name] sg13g2_buf_16
   }
   puts "$stage: [dict size $clock_drivers] clock buffers made sg13g2_buf_16"
-  buffer_slow_clock_pins 0.18
+  buffer_slow_clock_pins $clock_pin_slew
 }
 
 if {$mode eq "shift" && $round == 2} {

@@ -68,13 +68,14 @@ proc detailed_route_retrying {drc} {
 proc route_with_antennas {stage} {
   set drc $::report_dir/${stage}_drc.rpt
   detailed_route_retrying $drc
-  for {set round 1} {$round <= 2} {incr round} {
+  # The fifth pass's last round ended its second antenna round with one net at 208 against 200.
+  for {set round 1} {$round <= 3} {incr round} {
     sta::redirect_string_begin
     set violations [check_antennas]
     sta::redirect_string_end
     puts "$stage: antenna round $round, $violations nets over the rule"
     if {$violations == 0} break
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     clear_guide_congestion
     detailed_route_retrying $drc
   }
@@ -337,8 +338,14 @@ proc balance_test_clocks {tag} {
     if {[llength $behind] == 0} {
       error "no clocked registers behind $name"
     }
-    set delay [expr {$target - [mean $behind]}]
-    puts [format "%s: %d registers behind %s at %.3f ns, mean of all %.3f ns" $tag [llength $behind] $name [mean $behind] $target]
+    # The middle of the muxed registers' range goes to the mean, not their own mean: in the fifth
+    # pass the SPI side's mean came to the tree's mean and its earliest register,
+    # u_spi_slave.u_ack_sync.stage2_q, stayed 1.50 ns before it against the 1.2 ns port skew limit.
+    set low [tcl::mathfunc::min {*}$behind]
+    set high [tcl::mathfunc::max {*}$behind]
+    set delay [expr {$target - ($low + $high) / 2.0}]
+    puts [format "%s: %d registers behind %s from %.3f to %.3f ns (mean %.3f), mean of all %.3f ns" \
+      $tag [llength $behind] $name $low $high [mean $behind] $target]
     set test_pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
     lassign [centre [sta::sta_to_db_inst $mux]] x y
     foreach {cell step} $steps {

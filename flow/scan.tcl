@@ -157,8 +157,12 @@ proc place_beside {inst x y} {
 }
 
 # A latch open while the launching clock is low holds the bit through its high phase, so the next
-# branch, whose edge may come later, still captures the old value.
-proc insert_lockup {name from_flop} {
+# branch, whose edge may come later, still captures the old value. The latch stands beside the flop
+# that it feeds: its path to that flop starts at the falling edge and has half a cycle, while the
+# path into it has the whole cycle. Placed beside the launching flop in the fifth pass, the latch
+# reached its flop over up to 900 um of wire, and scan_lockup_1_8 missed setup by 0.131 ns at the
+# slow corner in the functional mode.
+proc insert_lockup {name from_flop to_flop} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set latch [odb::dbInst_create $block [$db findMaster $::lockup_master] $name]
@@ -168,7 +172,7 @@ proc insert_lockup {name from_flop} {
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm GATE_N] connect [[$from_flop findITerm CLK] getNet]
   [$latch findITerm D] connect [output_net $from_flop Q]
-  lassign [centre $from_flop] x y
+  lassign [centre $to_flop] x y
   place_beside $latch $x $y
   place_beside $tie [expr {$x + 6.0}] $y
   return [output_net $latch Q]
@@ -227,7 +231,7 @@ proc stitch_scan_chains {} {
       set inst [dict get $flop inst]
       if {$previous ne "" && [dict get $previous branch] ne [dict get $flop branch]
           && [dict get $previous inverted] == [dict get $flop inverted]} {
-        set net [insert_lockup scan_lockup_${chain}_$lockups [dict get $previous inst]]
+        set net [insert_lockup scan_lockup_${chain}_$lockups [dict get $previous inst] $inst]
         incr lockups
         puts $report "  lockup [dict get $previous branch] -> [dict get $flop branch]"
       }

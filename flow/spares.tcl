@@ -109,9 +109,19 @@ proc add_spare_group {index x y clock_net} {
   return $members
 }
 
-# Spare flops hang on the ungated clock, so they are ordinary sinks of the tree and stay timed.
+# Spare flops hang on the transform branch's gated clock, so they are ordinary sinks of the tree
+# and stay timed, and they stop in standby with the branch. On the ungated trunk in the fifth pass
+# they were 136 of its 333 sinks, spread over the die, and with the trunk's tree that reached them
+# they took about 1.3 mW of the 7.50 mW standby power (runs/sixth_route.rst).
 proc insert_spare_groups {} {
-  set clock_net [pad_net u_pad_clk $::pad_input_pin]
+  set gate [[ord::get_db_block] findInst $::spare_clock_gate]
+  if {$gate eq "NULL"} {
+    error "no clock gate $::spare_clock_gate for the spare flops"
+  }
+  set clock_net [[$gate findITerm GCLK] getNet]
+  if {$clock_net eq "NULL"} {
+    error "$::spare_clock_gate drives no clock net"
+  }
   set index 0
   set members {}
   foreach site [spare_sites] {

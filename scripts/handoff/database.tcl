@@ -17,13 +17,7 @@ proc need_file {path} {
 # The LEF views alone are enough to walk the database, so no Liberty is read.
 proc read_database {odb} {
   need_file $odb
-  read_lef $::platform_dir/lef/sg13g2_tech.lef
-  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $::platform_dir/lef/sg13g2_io.lef
-  read_lef $::platform_dir/lef/bondpad_70x70.lef
-  foreach master $::macro_masters {
-    read_lef [macro_view $master lef]
-  }
+  read_views
   read_db $odb
   set block [ord::get_db_block]
   if {$block eq "NULL"} {
