@@ -327,34 +327,41 @@ proc balance_test_clocks {tag} {
   set count 0
   foreach name $::clock_mux_cells {
     set mux [get_cells $name]
-    set behind {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-      if {[clock_source [sta::sta_to_db_pin $pin]] ne $name} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne "" && abs($arrival) < 1e6} {
-        lappend behind $arrival
-      }
-    }
-    if {[llength $behind] == 0} {
-      error "no clocked registers behind $name"
-    }
+    set test_pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
+    lassign [centre [sta::sta_to_db_inst $mux]] x y
     # The middle of the muxed registers' range goes to the mean, not their own mean: in the fifth
     # pass the SPI side's mean came to the tree's mean and its earliest register,
     # u_spi_slave.u_ack_sync.stage2_q, stayed 1.50 ns before it against the 1.2 ns port skew limit.
-    set low [tcl::mathfunc::min {*}$behind]
-    set high [tcl::mathfunc::max {*}$behind]
-    set delay [expr {$target - ($low + $high) / 2.0}]
-    puts [format "%s: %d registers behind %s from %.3f to %.3f ns (mean %.3f), mean of all %.3f ns" \
-      $tag [llength $behind] $name $low $high [mean $behind] $target]
-    set test_pin [get_pins -of_objects $mux -filter "lib_pin_name == A1"]
-    lassign [centre [sta::sta_to_db_inst $mux]] x y
-    foreach {cell step} $steps {
-      while {$delay >= $step - 0.04} {
-        insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $test_pin]] -location [list $x [expr {$y + $::row_height}]] \
-          -buffer_name ${tag}_test_delay_$count -net_name ${tag}_test_delay_$count
-        set delay [expr {$delay - $step}]
-        incr count
+    # The arrivals are read again after each pass, since a chain's delay is not the sum of its
+    # cells' steps.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      set behind {}
+      foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[clock_source [sta::sta_to_db_pin $pin]] ne $name} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && abs($arrival) < 1e6} {
+          lappend behind $arrival
+        }
       }
+      if {[llength $behind] == 0} {
+        error "no clocked registers behind $name"
+      }
+      set low [tcl::mathfunc::min {*}$behind]
+      set high [tcl::mathfunc::max {*}$behind]
+      set delay [expr {$target - ($low + $high) / 2.0}]
+      puts [format "%s: pass %d, %d registers behind %s from %.3f to %.3f ns (mean %.3f), mean of all %.3f ns" \
+        $tag $pass [llength $behind] $name $low $high [mean $behind] $target]
+      set inserted 0
+      foreach {cell step} $steps {
+        while {$delay >= $step - 0.04} {
+          insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $test_pin]] -location [list $x [expr {$y + $::row_height}]] \
+            -buffer_name ${tag}_test_delay_$count -net_name ${tag}_test_delay_$count
+          set delay [expr {$delay - $step}]
+          incr count
+          incr inserted
+        }
+      }
+      if {$inserted == 0} break
     }
   }
   puts "$tag: $count delay cells on the clock muxes' test inputs"
