@@ -720,7 +720,9 @@ BIST and frame read branch gates (`clock_gate` around `sg13g2_slgcp_1`, test
 enable on `scan_en`) sit within 100 um of the root buffer. The host FIFO read
 side, register file, symbol timer, reset logic and the storage side of the
 frame buffer (parser, writer, free count, audio ring, access register and the
-macro clocks) stay on the ungated trunk, because they work in standby.
+macro clocks) stay on the ungated trunk, because they work in standby. The
+spare-cell flops hang on the transform branch, so that they are timed with the
+design and stop in standby.
 
 The frame read branch clocks the read side of the frame buffer: the mapper's
 read address, the copy of the output unit's request and the read pipeline
