@@ -10,8 +10,9 @@ in current, sign-off holds the drop at the workload's own power to 1.6%. In
 standby the standard cells must draw less than 15% of their power at full load
 (Carillon-EXC specification, section Run and standby).
 
-The figures below come from the fourth pass (run record Fourth route), from
-its sign-off run and from `make gate-standby` on its final netlist.
+The figures below come from the sixth pass, the release run of release 1.0
+(run record Sixth route), from its sign-off run and from `make gate-standby`
+on its final netlist, as `make signoff` ran them.
 
 Peak workload
 -------------
@@ -64,33 +65,33 @@ source that sign-off read differs from the checkout.
      - 2
      - 4
    * - `u_core.u_frame_buffer.u_frame_4.u_macro`
-     - 4,572
+     - 4,712
      - 69
-     - 4,641
+     - 4,781
    * - `u_core.u_xform_engine.u_bank_0.u_macro`
-     - 176,117
-     - 175,912
-     - 273,622
+     - 176,564
+     - 176,360
+     - 274,485
    * - `u_core.u_xform_engine.u_bank_1.u_macro`
-     - 176,117
-     - 175,912
-     - 273,590
+     - 176,565
+     - 176,360
+     - 274,454
    * - `u_core.u_xform_engine.u_bank_2.u_macro`
-     - 176,116
-     - 175,912
-     - 273,589
+     - 176,564
+     - 176,360
+     - 274,485
    * - `u_core.u_xform_engine.u_bank_3.u_macro`
-     - 176,116
-     - 175,912
-     - 273,621
+     - 176,564
+     - 176,360
+     - 274,517
    * - `u_core.u_symbol_buffer.u_symbol_0.u_macro`
      - 2,560
-     - 566
-     - 3,126
+     - 565
+     - 3,125
    * - `u_core.u_symbol_buffer.u_symbol_1.u_macro`
-     - 606
+     - 610
      - 0
-     - 606
+     - 610
 
 .. list-table:: Activity in the power windows
    :header-rows: 1
@@ -99,29 +100,29 @@ source that sign-off read differs from the checkout.
      - Workload
      - Standby
    * - Window (ns)
-     - 3,686,416 to 6,943,932
-     - 492,849 to 687,467
+     - 3,703,745 to 6,978,590
+     - 492,857 to 687,475
    * - clk cycles
-     - 378,781
+     - 380,796
      - 22,630
    * - Loop busy (cycles)
-     - 378,780
+     - 380,795
      - 0
    * - Iteration reached
      - 32
      - 0
    * - tx samples
-     - 606
+     - 609
      - 0
    * - SPI frames
-     - 1,316
+     - 1,323
      - 4
    * - Host nibbles
      - 1,209
      - 1,226
 
 All three conditions hold at once in the window. Note that the frame buffer
-macros `u_frame_0` to `u_frame_3` are enabled in only 4 of its 378,781 cycles,
+macros `u_frame_0` to `u_frame_3` are enabled in only 4 of its 380,796 cycles,
 for the host's writes and two reads each, so the window meets "every macro
 active" without loading those four.
 
@@ -131,7 +132,7 @@ Static IR drop
 Sign-off solves each core rail statically with the kit's layer resistances,
 the typical-corner power of every cell and macro in the peak window, and the
 pad connections as ideal sources. The pads' own current is left out, so the
-solved power is the 72.667 mW total less 14.405 mW of pads. `ir_drop.py` takes
+solved power is the 70.666 mW total less 14.442 mW of pads. `ir_drop.py` takes
 the power and the worst drop of each rail from the solver's log, checks the
 drop against the lowest (or, on `VSS`, highest) node voltage in the rail's
 voltage file, and scales the drop by 1.25. It fails when a rail of sign-off's
@@ -149,22 +150,22 @@ when the solved power does not match the power check.
      - Drop (mV)
      - Drop (%)
    * - VDD
-     - 58.2
-     - 3.237
-     - 0.270
-     - 72.8
-     - 4.046
-     - 0.337
+     - 56.2
+     - 3.106
+     - 0.259
+     - 70.2
+     - 3.883
+     - 0.324
    * - VSS
-     - 58.2
-     - 3.243
-     - 0.270
-     - 72.8
-     - 4.054
-     - 0.338
+     - 56.2
+     - 2.935
+     - 0.245
+     - 70.2
+     - 3.669
+     - 0.306
 
-Both rails are well inside the limit. The worst nodes lie near (1161, 722) um
-on `VDD` and (1435, 1270) um on `VSS`.
+Both rails are well inside the limit. The worst nodes lie near (1444, 941) um
+on `VDD` and (957, 1119) um on `VSS`.
 
 Standby power
 -------------
@@ -187,35 +188,39 @@ add up to the total, or when the share reaches 15%.
      - Full load
      - Standby
    * - Sequential
-     - 15.447
-     - 2.896
+     - 14.335
+     - 0.913
    * - Combinational
-     - 6.154
-     - 0.261
+     - 6.193
+     - 0.273
    * - Clock
-     - 22.674
-     - 8.022
+     - 22.035
+     - 3.180
    * - Standard cells
-     - 44.275
-     - 11.179
+     - 42.563
+     - 4.366
    * - Share of full load (standard cells)
      - 100 %
-     - 25.25 %
+     - 10.26 %
    * - Macro (not counted)
-     - 14.202
+     - 14.168
      - 0.403
    * - Pad (not counted)
-     - 14.406
-     - 0.024
+     - 14.443
+     - 0.025
    * - Window (ns)
-     - 3,686,416 to 6,943,932
-     - 492,849 to 687,467
+     - 3,703,745 to 6,978,590
+     - 492,857 to 687,475
    * - Pins with activity
-     - 146,506
-     - 146,506
+     - 150,631
+     - 150,631
 
-The fourth pass does not meet the standby requirement. Standby draws 25.25% of
-full load, and the clock group alone is 8.022 mW, 72% of the standby figure.
+The sixth pass meets the standby requirement: standby draws 10.26% of full
+load. The clock group is 3.180 mW of the standby figure; in the fourth pass it
+was 8.022 mW of 11.179 mW (25.25%), and in the fifth 5.62 mW of 7.50 mW
+(17.6%, on a renamed copy of its netlist). The frame read gate and read-data
+load enables (fifth pass) and the spare flops behind the transform branch gate
+(sixth pass) made the difference.
 
 Make targets
 ------------
@@ -277,11 +282,11 @@ Make targets
      - the SAIF window differs from the standby window
 
 Each test passes only when its script fails with the expected error. All nine
-did on the fourth pass's outputs. Four checks were never seen to fail: the
-comparison of the checkout's sources with sign-off's inputs, the agreement
-between a rail's log and its voltage file, the share of annotated pins, and
-the sum of the power groups. The pass branch of the standby limit was not seen
-either, since the real share is above it.
+did on the fourth pass's outputs and again on the sixth pass's. Four checks
+were never seen to fail: the comparison of the checkout's sources with
+sign-off's inputs, the agreement between a rail's log and its voltage file,
+the share of annotated pins, and the sum of the power groups. The pass branch
+of the standby limit was first seen in the sixth pass.
 
 Limits of the analyses
 ----------------------
@@ -293,9 +298,9 @@ Limits of the analyses
   without the pads' current. No dynamic drop was analysed, and the 1.25 scale
   assumes that the grid is linear, which a resistive solve is.
 * The two power runs differ slightly. Sign-off's cell groups add up to
-  44.005 mW in the peak window, and `make gate-standby` gives 44.275 mW from
+  42.010 mW in the peak window, and `make gate-standby` gives 42.563 mW from
   its own simulation of the same window.
 * The standby window covers 22,630 cycles with 4 SPI frames. A standby with
   more SPI traffic was not simulated.
 * `make gate-standby` and the sign-off run were not repeated for this
-  document. Their outputs were read as the fourth pass left them.
+  document. Their outputs were read as the sixth pass left them.

@@ -11,10 +11,10 @@ of 56 pads.
 
 These notes give what chip integration and test need. The behaviour behind the
 pins is specified in the Carillon-EXC interface specification and the
-Carillon-EXC specification. Figures marked as fourth pass come from the
-database of the run record Fourth route and from its sign-off run. They are to
-be replaced by the figures of the final run, which `make handoff` regenerates
-in the views.
+Carillon-EXC specification. Figures marked as sixth pass come from the
+database of release 1.0, built by the release run (run record Sixth route,
+commit 91d6e49), and from its sign-off run; `make handoff` regenerates them in
+the views.
 
 Pins
 ----
@@ -186,30 +186,31 @@ After `rst_n`, `host_ready`, `spi_miso`, `alarm`, `tx_clk`, `tx_data` and
 Scan test
 ---------
 
-Every flop of the design, 5,793 in all, is a scan flop on one of four chains
+Every flop of the design, 5,811 in all, is a scan flop on one of four chains
 from `scan_in[n]` to `scan_out[n]`. Where a chain passes from one clock branch
 to another it goes through a lockup latch (`sg13g2_dllrq_1`, transparent while
 the clock of the flop in front of it is low). No chain ends on the first stage
-of a synchronizer. The 124 flops of the spare-cell groups are on no chain.
+of a synchronizer. Each lockup latch stands beside the flop that it feeds.
+The 136 flops of the spare-cell groups are on no chain.
 
-.. list-table:: Scan chains (fourth pass)
+.. list-table:: Scan chains (sixth pass)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Lockup latches
    * - 0
-     - 1,448
-     - 4
-   * - 1
-     - 1,448
+     - 1,452
      - 5
+   * - 1
+     - 1,453
+     - 6
    * - 2
-     - 1,448
+     - 1,453
      - 4
    * - 3
-     - 1,449
-     - 3
+     - 1,453
+     - 4
 
 A test runs with `test_mode` at 1 throughout, which switches `host_clk` and
 `spi_sck` to `clk` and takes every asynchronous reset from `rst_n`. `rst_n`
@@ -229,7 +230,7 @@ must be held at 1 while the chains shift and capture.
    * - load
      - 1
      - 1
-     - 1,449 pulses at 40 ns (25 MHz)
+     - 1,453 pulses at 40 ns (25 MHz)
    * - capture
      - 0
      - 1
@@ -237,7 +238,7 @@ must be held at 1 while the chains shift and capture.
    * - unload, overlapped with the next load
      - 1
      - 1
-     - 1,449 pulses at 40 ns
+     - 1,453 pulses at 40 ns
 
 The tester changes its inputs from 5 ns to 20 ns after the `clk` edge at the
 pins and strobes the outputs 20 ns before the next edge. The shorter chains
@@ -249,7 +250,7 @@ no at-speed capture.
 
 No stuck-at pattern set is delivered, since no ATPG tool was available to the
 project. The chains were shifted in a gate-level simulation of the final
-netlist (`make gate-scan`, fourth pass), which returned every chain's bits
+netlist (`make gate-scan`, sixth pass), which returned every chain's bits
 after its length in cycles. The scan description of the views lists every
 chain element in order and every lockup latch, traced in the database from
 each `scan_in` pad to its `scan_out` pad.
@@ -288,11 +289,11 @@ wait in the FIFO. A soft reset aborts a run and clears `BIST_DONE` and
 
 The march takes 5,120 cycles of operations. From the `BIST_START` write to the
 `STATUS` read that returned `BIST_DONE`, the gate-level run of `make
-gate-bist` on the fourth pass's final netlist counted 5,755 cycles of `clk`
+gate-bist` on the sixth pass's final netlist counted 5,755 cycles of `clk`
 (49.5 us at 116.28 MHz), with `STATUS` 0x00004000, `BIST_RESULT` 0 and every
 macro passing. The testbench reads `STATUS` over SPI in frames of about 2.4 us, so
 the count is an upper bound within one frame and its gap. The RTL testbench's `bist` run
-of the fourth pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
+of the sixth pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
 
 Views
 -----
@@ -312,7 +313,7 @@ view with its size and sha256, since the layout views are too large to commit.
    * - `views/carillon_exc.gds`, `.def`, `.v`
      - final layout, DEF and netlist as the flow wrote them, with the physical-only cells
    * - `views/carillon_exc_logical.gds`, `.def`, `.v`
-     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners, 173,050 instances in the fourth pass (the kit has no tap cell), with the pads and bond pads kept
+     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 47,006 of the 164,462 instances in the sixth pass (the kit has no tap cell), with the pads and bond pads kept
    * - `spef/carillon_exc_CORNER.spef`
      - parasitics of the sign-off run at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
    * - `sdc/carillon_exc_MODE.sdc`
@@ -345,21 +346,26 @@ passes only when every script fails with its message.
 Sign-off state
 --------------
 
-The fourth pass is not signed off. Its sign-off run ended with::
+Release 1.0 is not signed off. The sign-off run of its release run (sixth
+pass) ended with::
 
-    SIGNOFF OPEN carillon_exc (not signed off): 24 passed; open: mutants,
-    routing, slack, clocks, electrical; not applicable: frozen, rebuilt,
-    levels, faults, record
+    SIGNOFF FAIL carillon_exc (not signed off): 24 passed; failed: slack,
+    clocks, electrical, record; open: routing, antenna; not applicable:
+    frozen, rebuilt, levels, faults
 
 These checks passed: lock, design, size, structure, equivalence with the
-synthesized netlist and with the RTL, placement, antenna, clock-domain
-crossings, the RTL testbench and its coverage, gate-level simulation,
-parasitics, corners, LVS, the power grid, macros, constraints and exceptions,
-power (72.7 mW in func at typical on the workload), IR drop (0.27% on both
-rails against 1.6%), DRC and the goals. The kit's extra DRC rules were not run,
-since sign-off leaves them out above 10,000 cells.
+synthesized netlist and with the RTL, placement, clock-domain crossings, the
+RTL testbench and its coverage, mutants, gate-level simulation, parasitics,
+corners, LVS, DRC, the power grid, macros, constraints, exceptions, power
+(70.67 mW in func at typical on the workload), IR drop (0.26% on VDD and 0.24%
+on VSS against 1.6%) and the goals. The record check compared the run with the
+figures of the pass before it, and the record run that followed renewed them
+(run record Sixth route). The kit's extra DRC rules were not run, since
+sign-off leaves them out above 10,000 cells. The project's checks on the same
+build passed: standby power (10.26% of full load), scan shift and BIST on the
+final netlist, the four-state run and the layout checks.
 
-.. list-table:: Timing at sign-off (fourth pass), worst slack in ns, output ports included
+.. list-table:: Timing at sign-off (sixth pass), worst slack in ns, output ports included
    :header-rows: 1
 
    * - Check
@@ -367,74 +373,60 @@ since sign-off leaves them out above 10,000 cells.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - setup, func and bist
-     - -6.400
-     - -0.338
-     - 0.851
+     - -0.562
+     - 0.512
+     - 0.589
    * - hold, func and bist
-     - 0.101
-     - 0.039
-     - -0.030
+     - 0.069
+     - 0.047
+     - -0.006
    * - setup, shift
-     - 5.755
-     - 10.956
-     - 13.709
+     - 5.643
+     - 11.002
+     - 13.837
    * - hold, shift
-     - -0.027
-     - 0.039
-     - -0.030
+     - -0.652
+     - 0.047
+     - -0.006
    * - recovery, func and bist
-     - -0.844
-     - 2.490
-     - 4.326
+     - 0.195
+     - 3.362
+     - 5.175
 
-Every open item of the run is a pending row of the sign-off configuration,
-with its reason.
+`tables/timing.rst` of the views gives every check in every mode and corner.
+Every open item of the run but the record is a pending row of the sign-off
+configuration, with its reason.
 
-.. list-table:: Pending rows (fourth pass)
+.. list-table:: Pending rows (sixth pass)
    :header-rows: 1
 
    * - Row
      - State
      - Reason
-   * - mutants
-     - 25 of 30 mutants caught, against 26
-     - the survivors change no pin behaviour that the specifications define (Carillon-EXC verification, section Mutants)
    * - routing, top layer
      - 40 nets reported above Metal5
      - the check counts the bond pads' own TopMetal2 pins, which every port net reaches
    * - setup, slow
-     - -6.40 ns, 78 of 13,205 endpoints in func, 59 in bist
-     - mapper write data to the symbol buffer through an `sg13g2_inv_1` and an `sg13g2_o21ai_1` that drive 540 fF and 468 fF on nets detoured round the macro rows by the last reroute, after which no stage repairs
-   * - setup, typical
-     - -0.34 ns, one endpoint
-     - the same path
-   * - recovery, slow
-     - -0.84 ns, 217 endpoints
-     - the datapath reset runs from its synchronizer at the south centre to the frame collars and frame-buffer registers in the north band, and the reset tree was repaired for slew only
-   * - pulse width, slow
-     - -0.105 ns at one clock pin
-     - a 1.6 ns clock edge on a detoured leaf net
+     - -0.562 ns, 214 of 13,250 endpoints in func and bist
+     - 211 are the read paths of frame macros 0 to 3, whose clock pins share the trunk's region nets with registers and came 0.20 to 0.79 ns after them, where the plan wants 0.3 to 0.5 ns before
    * - hold, fast
-     - -0.030 ns, 2 endpoints in every mode
-     - the frame 2 collar's `check_pending` to its `bist_fail`
+     - -0.006 ns, 2 endpoints in every mode
+     - `u_host_waveform.next[59]` to `current[59]`, moved by the last repair round's rerouting
    * - hold, shift, slow
-     - -0.027 ns, 2 endpoints
-     - `scan_en` to the scan-enable pins of frame 4 read-data registers
+     - -0.652 ns, 6 endpoints
+     - `scan_in[0]` and the host port inputs to registers behind the host clock mux, whose test clock the shift round delays to the tree's mean; the last round, in the functional mode, added clock-pin buffers with no shift check after it
    * - clock-pin slew, typical
-     - 1,610 ps against 150 ps, 62 of 5,933 pins
-     - leaf clock nets routed again round the macro rows after the clock-pin buffers were added
-   * - port skew, shift
-     - 1.85 ns (slow) and 1.38 ns (typical) against 1.2 ns
-     - late branches to the host reset synchronizer and the frame buffer's port registers
-   * - slew
-     - 203 pins at slow, 31 at typical, 9 at fast, worst 8.07 ns against 2.51 ns
-     - nets that the last reroute detoured, with no repair after it
+     - 290 ps against 150 ps, 3 of 5,966 pins
+     - leaf nets moved by the last round's own legalising and routing
+   * - slew, slow
+     - 3 macro input pins at 0.607 ns against 0.595 ns
+     - frame 3 `A_BIST_DIN`, rerouted by the last round
    * - capacitance
-     - up to 71 pins over their limit, worst 798 fF against 300 fF
-     - the same cause
-   * - standby power (project check)
-     - 11.18 mW, 25.3% of the workload's 44.28 mW, against 15%
-     - 8.02 mW is in the clock, since the ungated trunk clocks 1,044 scan flops in standby, 320 of them frame read-data registers that load every cycle
+     - 5 macro output pins up to 72.4 fF against 64 fF at slow, 1 at typical
+     - frames 1 and 2 `A_DOUT`, rerouted by the last round
+   * - antenna
+     - 1 net at 216 against 200
+     - the clock leaf net of `u_regfile.pps_phase_q[8]`; three diode rounds in each repair round did not close it
 
 The following weaknesses are known and are not covered by a sign-off check:
 
@@ -451,3 +443,16 @@ The following weaknesses are known and are not covered by a sign-off check:
 * The sign-off report lists no digest of the shared constraints file that
   every mode reads, so `make handoff` takes that file from the checkout
   unchecked.
+* The stricter antenna deck (`make antenna-strict`) fails 8 markers at 2 gate
+  locations beside the transform bank 0 macro in the sixth pass; sign-off's
+  antenna check does not see them.
+* The clock tree is balanced to its latest group rather than designed to an
+  insertion target: the mean insertion is 5.67 ns at slow, 3.59 ns at typical
+  and 2.44 ns at fast (`final_clock_*.rpt` of the sixth pass), and the spread
+  of register arrivals is 4.65 ns at slow between the 1st and 99th percentile.
+* The spare flops stop with the transform branch in standby; a change that
+  needs a flop on the ungated clock moves its `CLK` pin in the metal ECO.
+* The hand-off bad-input test missed one case in the release run, on a chain
+  length written into the test (`handoff-test-scan-cut`); the test now
+  matches any count, and its rerun on the release build is in the run record
+  Sixth route.

@@ -236,20 +236,20 @@ Three checks in `tests/gate` simulate the final netlist of a flow folder, and
 `make signoff` runs them after the sign-off run. Their method is described in
 the gate-level checks document beside them.
 
-.. list-table:: Gate-level checks on the final netlist of the fourth pass
+.. list-table:: Gate-level checks on the final netlist of the sixth pass (release run)
    :header-rows: 1
 
    * - Check
      - Result
      - Broken input that it rejects
    * - scan shift (`make gate-scan`)
-     - pass, four chains of 1,448 to 1,449 flops, each returning every bit after exactly its length
+     - pass, four chains of 1,452 to 1,453 flops, each returning every bit after exactly its length
      - one flop's scan enable tied low (run on the older netlist of the first routed database)
    * - memory BIST (`make gate-bist`)
      - pass, all 11 macros
      - a stuck read bit in each macro in turn (older netlist)
    * - standby power (`make gate-standby`)
-     - fail, 25.3% of full load against 15% (24.5% on the second routed database)
+     - pass, 10.26% of full load against 15% (25.3% in the fourth pass, 17.6% on a renamed copy of the fifth)
      - the standby reports given as full load, and a missing activity file (older netlist)
 
 The bench's cycle count once started at a falling edge of `clk` at time 0 when
@@ -341,7 +341,7 @@ The following survivors remain misses:
   bank port check catches it in `bist`, since the extra reads take the row
   that port B writes.
 
-.. list-table:: Mutant check, fourth pass and this run
+.. list-table:: Mutant check, fourth pass, this run and the sixth pass
    :header-rows: 1
 
    * - Run
@@ -356,6 +356,10 @@ The following survivors remain misses:
      - 27 of 30 (3 more proved equivalent)
      - 18 of 20
      - `clock_gate.sv:8`, `mapper.sv:93`, `xform_engine.sv:469`; `envelope.sv:306`, `mbist_collar.sv:53`
+   * - sixth pass (release run, twelve runs of the present list)
+     - 27 of 30 (3 more proved equivalent)
+     - 18 of 20
+     - `clock_gate.sv:8`, `mapper.sv:93`, `xform_engine.sv:469`; `envelope.sv:348`, `mbist_collar.sv:53`
 
 The run was `signoff run signoff/carillon_exc.toml --only lock,design,bench,mutants`
 at three jobs, which took 13 minutes. Lock, design and bench passed. The

@@ -182,3 +182,39 @@ folder.
      - 0 router; KLayout 0
      - 823,888 (sign-off)
      - Fifth route
+   * - fifth pass's repair round 2 again with the shift delays read after each pass (build/ecotest, 4 threads)
+     - one shift repair round on the fifth pass's first-round database
+     - not compared
+     - not compared
+     - +0.061 in its own view
+     - 0
+     - 0 router
+     - not kept
+     - Sixth route
+   * - lockups beside their flops, spares behind the transform gate (build/trial6, fifth pass's power grid)
+     - clock tree
+     - -0.258 (flow)
+     - -0.258 (flow)
+     - 0.000 (flow)
+     - not run
+     - not run
+     - 765,296
+     - Sixth route
+   * - release run: lockups, spares, clock fanout split, shift delay passes; fresh clone at 91d6e49 (sixth pass)
+     - GDS and sign-off, SIGNOFF FAIL with 24 checks passed
+     - -0.562 (sign-off, slow)
+     - -36.0 (sign-off)
+     - -0.652 shift slow, -0.006 fast (sign-off)
+     - 0
+     - 0 router; KLayout 0
+     - 840,151 (sign-off)
+     - Sixth route
+   * - each macro's clock pins on a buffer of their own on the split net (build/trial7, sixth pass's placement)
+     - global route with repair
+     - -1.92 final (flow)
+     - -133.5 (flow)
+     - -2.77 slow, -1.51 fast (flow)
+     - not read
+     - not run
+     - not read
+     - Sixth route

@@ -126,7 +126,7 @@ handoff-test:
 .PHONY: $(addprefix handoff-test-,$(HANDOFF_TESTS))
 
 handoff-test-scan-cut:
-	@$(call handoff_expect,$@,chain 1 has 1447 flops listed,$(call handoff_scan,$(HANDOFF_ODB),$(HANDOFF_TEST_DIR)/scan_cut.rpt,$(HANDOFF_TEST_DIR)/out))
+	@$(call handoff_expect,$@,chain 1 has [0-9]* flops listed against [0-9]* in its header,$(call handoff_scan,$(HANDOFF_ODB),$(HANDOFF_TEST_DIR)/scan_cut.rpt,$(HANDOFF_TEST_DIR)/out))
 
 handoff-test-scan-order:
 	@$(call handoff_expect,$@,chain 2 position [0-9]*: the report has,$(call handoff_scan,$(HANDOFF_ODB),$(HANDOFF_TEST_DIR)/scan_order.rpt,$(HANDOFF_TEST_DIR)/out))

@@ -12,20 +12,33 @@ and 56 pads.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, testbench, constraints
-and the whole flow to a filled GDS are in place, and `make signoff` runs the
-full sign-off in all three modes and corners together with the project's own
-checks and the hand-off views. The fifth pass (runs/fifth_route.rst) was built
-from a fresh clone with an empty build folder on the last RTL changes, and its
-sign-off run ended SIGNOFF FAIL with 17 checks passed. Setup at the slow corner
-misses by 0.131 ns on three endpoints, where the fourth pass missed by 6.40 ns,
-and recovery, pulse width, hold, slew and capacitance are met. The other misses
-are one antenna net, one clock-tree fanout, clock-pin slew at 4 pins and port
-skew in shift at 3 registers, each in `signoff/pending`. Seven checks that read
-the Verilog netlist stopped on repair-buffer names that start with a digit, a
-flow fault now corrected; on a copy of the database with those names prefixed
-they were run outside the pass and passed (runs/fifth_route.rst). Standby
-power, at 17.6% of full load on that copy, still exceeds the 15% limit.
+This is **release 1.0**, and the design is **not signed off**. RTL,
+reference model, testbench, constraints and the whole flow to a filled GDS are
+in place, and one `make signoff` from a clean checkout builds everything and
+runs the full sign-off in all three modes and corners, the project's own
+checks, the hand-off views and the analyses. The release run is the sixth
+pass (runs/sixth_route.rst): `make signoff` in a fresh clone of commit 91d6e49
+with an empty build folder, at the Makefile's 8 threads, with no restart. Its
+sign-off run ended SIGNOFF FAIL with 24 checks passed; `signoff run --release`
+on the same build is recorded there too.
+
+Closed in the release run: DRC, LVS (24 of 24), recovery, pulse width, port
+skew in every mode, fanout, equivalence, crossings, gate-level simulation,
+bench, coverage, mutants, power, IR drop, macros, grid, constraints and goals;
+standby power (10.26% of full load against 15%), scan shift and BIST on the
+final netlist, the four-state run and the layout checks (utilization,
+spares, decap, TopMetal2 spacing, routing layers).
+
+Open in the release run, each a row of `signoff/pending` with its cause:
+setup at the slow corner (-0.562 ns, the frame macros' read paths, whose clock
+pins come 0.20 to 0.79 ns after their registers), hold in shift at the slow
+corner (-0.652 ns, six host-port registers) and at the fast corner (-0.006 ns,
+two endpoints), clock-pin slew (290 ps at 3 pins), slew at 3 and capacitance
+at 5 macro pins, one antenna net (216 against 200) and the stricter antenna
+deck (8 markers at 2 gate locations), and the routing `tool:` row. The
+hand-off scripts' bad-input test missed one of 16 in the release run, on a
+count written into the test; the test was corrected afterwards (see
+runs/sixth_route.rst).
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -38,28 +51,29 @@ macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
 
-Figures below come from the fifth pass (clone at commit 9984327, repair stage
-and bench from commit 4b49391 and 3a56d1a), at the slow corner (1.08 V, 125 C)
-with 5% derates and 0.25 ns uncertainty unless named.
+Figures below come from the release run (sixth pass, commit 91d6e49), at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless
+named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | sign-off: -0.131 ns, 3 of 13,250 endpoints (lockup latch to a scan input); met at typical; recovery and pulse width met | runs/fifth_route.rst |
-| hold, every corner and mode | >= 0 with 50 ps uncertainty | met, worst +0.011 ns at fast | runs/fifth_route.rst |
-| clock-pin slew | at most 150 ps at typical | 169 ps, 4 of 5,966 pins over | runs/fifth_route.rst |
-| port skew in shift | within 1.2 ns of the mean | 1.50 ns at slow (3 registers), met at typical and fast | runs/fifth_route.rst |
-| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | final, slow: banks 0.34 to 0.39 ns and -0.25 ns (bank 2), frames -0.12 to 0.19 ns, symbol buffers 0.28 to 0.30 ns | build/flow/reports/final_clock_slow.rpt of the fifth pass |
-| utilization | 52% at RTL freeze | 59.8% final | runs/fifth_route.rst |
-| symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, fifth pass |
-| standard cells | about 31,000 (limit 62,000) | 32,777 at synthesis (30,380 without buffers and ties), 46,177 final | runs/fifth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | 0.26% (3.13 mV) on VDD and 0.29% (3.53 mV) on VSS at 70.65 mW, so 0.33% and 0.37% at 1.25 times that power | runs/fifth_route.rst, probe on the renamed copy |
-| standby power | standard cells at most 15% of full load | 17.6% (7.50 of 42.54 mW; clock 5.62 mW), fails | `make gate-standby` on the renamed copy of the fifth pass's netlist |
-| spare cells | a group within 150 um of every site | 128.9 um on the final database | `make layout-checks`, fifth pass |
-| decap | at least half of the filler area | 88.9% | `make layout-checks`, fifth pass |
-| final GDS | no antenna, density, DRC or LVS error | DRC (rules and density) and LVS (24 of 24) pass; sign-off antenna fails on one net (208 of 200); the stricter deck fails at 4 gate locations (worst 270.8 of 220) | runs/fifth_route.rst |
-| scan shift, BIST on the final netlist | every chain and every macro | 4 chains pass, 11 macros pass | `make gate-scan`, `make gate-bist` on the renamed copy |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, pass | sign-off, fifth pass |
-| coverage | 90% of lines and branches | passes, also in CI | sign-off coverage |
+| setup, slow corner | WNS >= 0 on the routed layout | sign-off: -0.562 ns, 214 of 13,250 endpoints, 211 of them frame macro read paths; met at typical (+0.512) and fast (+0.589); recovery and pulse width met | runs/sixth_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | -0.652 ns in shift at slow (6 host-port endpoints), -0.006 ns at fast (2 endpoints); met at typical | runs/sixth_route.rst |
+| clock-pin slew | at most 150 ps at typical | 290 ps, 3 of 5,966 pins over | runs/sixth_route.rst |
+| port skew | within the port budgets | met in every mode and corner (shift: worst 1.05 ns against 1.2 ns) | runs/sixth_route.rst |
+| clock insertion | reported per corner | mean 5.67 ns slow, 3.59 ns typical, 2.44 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt of the sixth pass |
+| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | final, slow: banks 0.37 and 0.50 ns (banks 0 and 1), -0.13 and 0.10 ns (banks 2 and 3); frames -0.79 to -0.08 ns; symbol buffers 0.73 and 0.39 ns | build/flow/reports/final_clock_slow.rpt of the sixth pass |
+| utilization | 52% at RTL freeze | 60.2% final | runs/sixth_route.rst |
+| symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, sixth pass |
+| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 46,883 final | runs/sixth_route.rst |
+| static IR drop | at most 1.6% per rail at the workload's power | 0.26% (3.11 mV) on VDD and 0.24% (2.94 mV) on VSS at 70.67 mW; at 1.25 times that power see doc/analyses.rst | sign-off, sixth pass |
+| standby power | standard cells at most 15% of full load | 10.26% (4.37 of 42.56 mW; clock 3.18 mW), pass | `make gate-standby`, sixth pass |
+| spare cells | a group within 150 um of every site | 127.6 um on the final database, 136 groups | `make layout-checks`, sixth pass |
+| decap | at least half of the filler area | 87.0% | `make layout-checks`, sixth pass |
+| final GDS | no antenna, density, DRC or LVS error | DRC (rules and density) and LVS (24 of 24) pass; sign-off antenna fails on one net (216 of 200); the stricter deck fails at 2 gate locations beside transform bank 0 (worst 267.7 of 220) | runs/sixth_route.rst |
+| scan shift, BIST on the final netlist | every chain and every macro | 4 chains pass, 11 macros pass | `make gate-scan`, `make gate-bist`, sixth pass |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, pass | sign-off, sixth pass |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off, sixth pass |
 
 Where `signoff` cannot judge an item, a project check stands in. The routing
 check counts the bond pads' own TopMetal2 pins on every port net as routing
