@@ -5,7 +5,7 @@ A metal-only ECO changes the function of `carillon_exc` after tapeout data
 exists by rewiring spare cells, so that only the metal and via layers of the
 released layout change. The spare cells are placed at global placement in
 groups on a grid of at most 200 um, so every core site lies within 150 um of
-a group. The fourth pass has 124 groups. Each group contains the cells below,
+a group. The fourth pass has 124 groups, and the sixth pass (release 1.0) 136. Each group contains the cells below,
 all named `spare_G_...` after the group number `G`.
 
 .. list-table:: Spare-cell group
@@ -183,12 +183,16 @@ comparison of the final netlist with the RTL holds.
 Example change
 --------------
 
-`flow/eco_metal_example.tcl` puts the two inverters of spare group 9 in series
-ahead of the D input of `u_core.u_output_unit.result_phase[0]`. The function
-is unchanged, so the equivalence checks against the synthesised netlist and
-the RTL, and LVS against the ECO database, apply as for the release. The
-register's D input had 7.2 ns of setup slack at the slow corner in the fourth
-pass, and the inverters stand about 10 um from it.
+`flow/eco_metal_example.tcl` puts the two inverters of a spare group in
+series ahead of the D input of `u_core.u_output_unit.result_phase[0]`. The
+function is unchanged, so the equivalence checks against the synthesised
+netlist and the RTL, and LVS against the ECO database, apply as for the
+release. On the fourth pass it used group 9, about 10 um from the register,
+whose D input had 7.2 ns of setup slack at the slow corner. On release 1.0
+(sixth pass) it uses group 11, about 11 um from the register, whose D input
+has 6.75 ns (flow estimate on the release's SPEF at the slow corner). The
+tables below name the fourth pass's group 9; on the release the same nets
+change with group 11.
 
 .. list-table:: Nets touched by the example
    :header-rows: 1
@@ -225,6 +229,17 @@ instance changed, and no untouched net's wires changed.
      - 7.20 ns
      - 7.08 ns
 
+On release 1.0 (the sixth pass's final database, copied to its own folder)
+the stage stopped after its detailed route, as its check requires: the router
+had changed the wires of two nets that the change does not touch,
+`u_core.u_output_unit.angle[3]` and `net6867`, while it routed the four
+touched nets with no violation (one net over the antenna rule). No GDS was
+written and the sign-off of the example was not run on the release. A change
+on the release therefore needs either another spare pair or a route that
+keeps its neighbours' wires; neither was tried. `make eco-metal-test` on the
+release's copy stopped on both bad changes, a moved cell (`_25926_`) and a
+changed untouched wire (`_00000_`), each with its one offender.
+
 The worst slacks are the flow's own figures, with both corners in one
 session. The released slack at the D input was read at the slow corner alone.
 Its hold slack in the ECO database is 0.22 ns at the fast corner, where the
@@ -234,7 +249,7 @@ design's own configuration.
 Sign-off of the example
 -----------------------
 
-The whole sign-off was run on the example's ECO folder with three jobs and
+On the fourth pass, the whole sign-off was run on the example's ECO folder with three jobs and
 took 76 minutes::
 
     signoff run signoff/carillon_exc.toml -D flow=build/eco_metal --out build/eco_metal/signoff -j 3
