@@ -196,6 +196,15 @@ Antenna
 Record and release runs
 -----------------------
 
-`signoff run --record` on the pass's build, in build/signoff_record, wrote
-runs/signoff.csv. `signoff run --release`, in build/signoff_release, then
-applied the release bars to the same build.
+`signoff run signoff/carillon_exc.toml -D flow=build/flow --out
+build/signoff_record -j 8 --record` on the pass's build wrote runs/signoff.csv.
+It ended::
+
+    SIGNOFF FAIL carillon_exc (not signed off): 24 passed; failed: slack,
+    clocks, electrical; open: routing, antenna; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+Its figures equal those of the pass's own sign-off run, but for the RTL
+simulation time (22.2 s against 22.5 s). `signoff run ... --out
+build/signoff_release -j 8 --release` then applied the release bars to the
+same build, comparing with that record.
