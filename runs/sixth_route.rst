@@ -208,3 +208,27 @@ Its figures equal those of the pass's own sign-off run, but for the RTL
 simulation time (22.2 s against 22.5 s). `signoff run ... --out
 build/signoff_release -j 8 --release` then applied the release bars to the
 same build, comparing with that record.
+
+Project checks and hand-off
+---------------------------
+
+`make signoff` ran the layout checks (utilization 60.2%, spares 127.6 um from
+136 groups, decap 87.0%, TopMetal2 spacing, routing layers: no signal or clock
+wire above Metal5), the gate-level checks (scan shift on 4 chains, BIST on 11
+macros, standby 10.26%), the four-state run, the fill script's bad-input test,
+the stricter antenna deck (fails, 8 markers at 2 gate locations beside
+transform bank 0, worst 267.7 against 220), `make handoff`, `make
+handoff-test`, `make analyses` (peak activity, IR drop 0.324% on VDD and
+0.306% on VSS at 1.25 times the power, standby share) and `make
+analyses-test` (9 of 9 broken inputs rejected).
+
+`make handoff-test` caught 15 of 16 broken inputs. The scan-cut case was
+caught by the script, with the message `chain 1 has 1452 flops listed against
+1453 in its header`, but the test expected the fourth pass's count written
+into it (`1447`). After the test was changed to match any count (commit
+10e7be4), `make handoff-test FLOW=...` from that checkout on the release
+build caught 16 of 16.
+
+The metal-only ECO example on a copy of the release database is in the
+Carillon-EXC metal-only ECO document: the stage stopped, as its check
+requires, on two untouched nets that its detailed route had changed.
