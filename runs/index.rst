@@ -218,3 +218,12 @@ folder.
      - not run
      - not read
      - Sixth route
+   * - a fourth repair round, shift mode, on a copy of the sixth pass's third-round database (build/eco4)
+     - one repair round and its extraction
+     - -0.733 func (flow)
+     - -36.6 func (flow)
+     - +0.060 shift and func (flow)
+     - 0
+     - 0 router
+     - not read
+     - Sixth route

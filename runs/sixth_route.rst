@@ -182,6 +182,13 @@ Hold, shift
   extraction. The register's clock arrives at 6.36 ns against the inputs'
   5 ns of hold budget.
 
+  A fourth round in the shift mode, run on a copy of this pass's third-round
+  database at 4 threads (build/eco4, `ECO_ROUND=4 ECO_MODE=shift`), read
+  -0.652 ns of hold at its start, as sign-off did, changed 34 cells, and
+  left +0.060 ns of hold in both modes and -0.733 ns of setup in func on its
+  own extraction (flow figures, with both corners in one session; sign-off
+  was not run on it).
+
 Clock-pin slew and the macro pins
   The third round's own legalising and rerouting, after its buffers.
 
