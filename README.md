@@ -29,16 +29,24 @@ standby power (10.26% of full load against 15%), scan shift and BIST on the
 final netlist, the four-state run and the layout checks (utilization,
 spares, decap, TopMetal2 spacing, routing layers).
 
-Open in the release run, each a row of `signoff/pending` with its cause:
+Open in the release run, each sign-off item a row of `signoff/pending` with
+its cause:
 setup at the slow corner (-0.562 ns, the frame macros' read paths, whose clock
 pins come 0.20 to 0.79 ns after their registers), hold in shift at the slow
 corner (-0.652 ns, six host-port registers) and at the fast corner (-0.006 ns,
 two endpoints), clock-pin slew (290 ps at 3 pins), slew at 3 and capacitance
-at 5 macro pins, one antenna net (216 against 200) and the stricter antenna
-deck (8 markers at 2 gate locations), and the routing `tool:` row. The
+at 5 macro pins, one antenna net (216 against 200) and the routing `tool:`
+row. The project's stricter antenna deck fails at 2 gate locations. The
 hand-off scripts' bad-input test missed one of 16 in the release run, on a
-count written into the test; the test was corrected afterwards (see
-runs/sixth_route.rst).
+count written into the test; the test was corrected afterwards and caught 16
+of 16 on the release build (see runs/sixth_route.rst). The metal-only ECO
+example stops on the release database, as its check requires, because its
+route changed two untouched nets (Carillon-EXC metal-only ECO document).
+
+The commits after 91d6e49 change the records (runs/, with runs/signoff.csv
+from the record run, and `signoff/pending` for the sixth pass's items), the
+documents, the hand-off test's expected message and the ECO example; no RTL,
+constraint, bench or flow-stage file.
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
