@@ -189,10 +189,10 @@ function is unchanged, so the equivalence checks against the synthesised
 netlist and the RTL, and LVS against the ECO database, apply as for the
 release. On the fourth pass it used group 9, about 10 um from the register,
 whose D input had 7.2 ns of setup slack at the slow corner. On release 1.0
-(sixth pass) it uses group 11, about 11 um from the register, whose D input
+(sixth pass) it uses group 19, about 54 um from the register, whose D input
 has 6.75 ns (flow estimate on the release's SPEF at the slow corner). The
 tables below name the fourth pass's group 9; on the release the same nets
-change with group 11.
+change with group 19.
 
 .. list-table:: Nets touched by the example
    :header-rows: 1
@@ -230,15 +230,23 @@ instance changed, and no untouched net's wires changed.
      - 7.08 ns
 
 On release 1.0 (the sixth pass's final database, copied to its own folder)
-the stage stopped after its detailed route, as its check requires: the router
-had changed the wires of two nets that the change does not touch,
-`u_core.u_output_unit.angle[3]` and `net6867`, while it routed the four
-touched nets with no violation (one net over the antenna rule). No GDS was
-written and the sign-off of the example was not run on the release. A change
-on the release therefore needs either another spare pair or a route that
-keeps its neighbours' wires; neither was tried. `make eco-metal-test` on the
-release's copy stopped on both bad changes, a moved cell (`_25926_`) and a
-changed untouched wire (`_00000_`), each with its one offender.
+the first attempt used group 11, the nearest (11 um). The stage stopped after
+its detailed route, as its check requires: the router had changed the wires
+of two nets that the change does not touch, `u_core.u_output_unit.angle[3]`
+and `net6867`. With group 19 the route left every untouched net as it was,
+but the stage stopped on the one net over the antenna rule, the release's own
+clock leaf net of `u_regfile.pps_phase_q[8]`, which no metal-only change can
+mend. The stage now lists the nets over the rule in the released database
+and fails on a net that breaks the rule after the change and did not before;
+sign-off still judges every net. With that, the example ran through on the
+release in 824 s at four threads: 4 nets touched, 2 wires removed, no routing
+violation, no new net over the antenna rule, no instance changed and no
+untouched net's wires changed. In its own flow report the setup slack at
+`result_phase[0]/D` is 6.56 ns at the slow corner (6.75 ns in the release,
+read in a session of its own) and the hold slack there 0.34 ns at the fast
+corner. `make eco-metal-test` on the release's copy stopped on both bad
+changes, a moved cell (`_25926_`) and a changed untouched wire (`_00000_`),
+each with its one offender.
 
 The worst slacks are the flow's own figures, with both corners in one
 session. The released slack at the D input was read at the slow corner alone.
@@ -300,8 +308,11 @@ Limitations
 The wire check compares the encoding of signal-net wires only. Supply nets
 are not compared, and a change that edits the power grid goes unseen by the
 stage. The checks after routing run the same procedures as those before it,
-and only the latter are exercised by `make eco-metal-test`. The routing,
-antenna and unrouted-net checks have not been seen to fail on a bad input.
+and only the latter are exercised by `make eco-metal-test`. The routing and
+unrouted-net checks have not been seen to fail on a bad input. The antenna
+check failed once on the release, in its earlier form that counted every
+net; its present form, which fails only on a new net over the rule, has not
+been seen to fail.
 
 The sign-off configuration has no [frozen] table, so sign-off does not
 compare the ECO database with the released one, and its frozen check reads

@@ -124,9 +124,26 @@ proc require_none {what names} {
   error "eco: [llength $names] $what"
 }
 
+# nets over the antenna rule, from check_antennas -verbose
+proc antenna_nets {} {
+  sta::redirect_string_begin
+  set count [check_antennas -verbose]
+  set report [sta::redirect_string_end]
+  set names [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} $report] {set name}]
+  if {[llength $names] != $count} {
+    error "eco: the antenna report lists [llength $names] nets for $count violations"
+  }
+  return $names
+}
+
 set cells_before [snapshot_cells]
 set connections_before [net_connections]
 set wires_before [wire_signatures]
+# The released database may already hold a net over the antenna rule (release 1.0 holds one, a
+# clock leaf net), which no metal-only change can mend without a diode. The stage fails on a net
+# that breaks the rule after the change and did not before; sign-off judges every net.
+set antenna_before [antenna_nets]
+puts "eco: [llength $antenna_before] nets over the antenna rule in the released database: $antenna_before"
 
 # change
 global_route -start_incremental
@@ -170,19 +187,24 @@ puts "eco: $removed wires removed"
 global_route -end_incremental -allow_congestion
 clear_guide_congestion
 
-# Repair by diodes would add cells, so antenna violations are only counted here.
+# Repair by diodes would add cells, so antenna violations are only compared here.
 set drc_report $report_dir/eco_metal_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
-sta::redirect_string_begin
-set antenna_nets [check_antennas]
-sta::redirect_string_end
+set antenna_after [antenna_nets]
+set antenna_nets [llength $antenna_after]
+set antenna_new {}
+foreach name $antenna_after {
+  if {$name ni $antenna_before} {
+    lappend antenna_new $name
+  }
+}
 sta::redirect_file_begin $report_dir/eco_metal_antenna.rpt
 check_antennas -verbose
 sta::redirect_file_end
 set channel [open $drc_report]
 set drc_count [regexp -all {violation type} [read $channel]]
 close $channel
-puts "eco: $drc_count routing violations, $antenna_nets nets over the antenna rule"
+puts "eco: $drc_count routing violations, $antenna_nets nets over the antenna rule, [llength $antenna_new] of them new"
 
 # write
 save_stage final
@@ -201,8 +223,9 @@ set failed [catch {
   require_none "instances added, removed, moved, turned or resized after routing" [changed_cells $cells_before]
   require_none "untouched nets with changed wires after routing" [changed_wires $wires_before $touched]
   require_none "touched nets left without wires" $unrouted
-  if {$drc_count > 0 || $antenna_nets > 0} {
-    error "eco: $drc_count routing violations and $antenna_nets antenna violations"
+  require_none "nets over the antenna rule that were not over it before the change" $antenna_new
+  if {$drc_count > 0} {
+    error "eco: $drc_count routing violations"
   }
 } message]
 
