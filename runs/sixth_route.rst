@@ -239,3 +239,12 @@ build caught 16 of 16.
 The metal-only ECO example on a copy of the release database is in the
 Carillon-EXC metal-only ECO document: the stage stopped, as its check
 requires, on two untouched nets that its detailed route had changed.
+
+The release run ended::
+
+    SIGNOFF FAIL carillon_exc (not signed off): 25 passed; failed: routing,
+    antenna, slack, clocks, electrical; not applicable: frozen, rebuilt,
+    levels, faults
+
+Under the release bars the open routing and antenna items fail as well, and
+the record check passes against the record run's figures.

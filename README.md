@@ -19,8 +19,10 @@ runs the full sign-off in all three modes and corners, the project's own
 checks, the hand-off views and the analyses. The release run is the sixth
 pass (runs/sixth_route.rst): `make signoff` in a fresh clone of commit 91d6e49
 with an empty build folder, at the Makefile's 8 threads, with no restart. Its
-sign-off run ended SIGNOFF FAIL with 24 checks passed; `signoff run --release`
-on the same build is recorded there too.
+sign-off run ended SIGNOFF FAIL with 24 checks passed. `signoff run
+--record` on the same build renewed runs/signoff.csv, and `signoff run
+--release` then ended SIGNOFF FAIL with 25 checks passed (failed: routing,
+antenna, slack, clocks, electrical).
 
 Closed in the release run: DRC, LVS (24 of 24), recovery, pulse width, port
 skew in every mode, fanout, equivalence, crossings, gate-level simulation,
