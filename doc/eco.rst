@@ -248,6 +248,21 @@ corner. `make eco-metal-test` on the release's copy stopped on both bad
 changes, a moved cell (`_25926_`) and a changed untouched wire (`_00000_`),
 each with its one offender.
 
+`make eco-metal-signoff` judged the release example's GDS in its own out
+folder (six jobs, 54 minutes) with the configuration and pending list of the
+checkout at commit 6032325. It ended::
+
+    SIGNOFF OPEN carillon_exc (not signed off): 25 passed; open: routing,
+    antenna, slack, clocks, electrical; not applicable: frozen, rebuilt,
+    levels, faults
+
+Each open item is a pending row of the release. Against the release run's
+sign-off: placed cells 47,149 and cell area 840,151 um2 in both, wire
+4,512,813 against 4,512,913 um, vias 336,193 against 336,200, no router or DRC
+violation in either, worst setup -0.562 ns and worst hold -0.652 ns in both,
+power 70.666 and 70.667 mW, and the record check passed against the release's
+runs/signoff.csv.
+
 The worst slacks are the flow's own figures, with both corners in one
 session. The released slack at the D input was read at the slow corner alone.
 Its hold slack in the ECO database is 0.22 ns at the fast corner, where the
