@@ -40,28 +40,28 @@ set before [snapshot_cells]
 global_route -start_incremental
 
 set clock_pin_slew 0.16
-if {$mode eq "func"} {
-  # Clock wires that detour round the macro rows leave some leaf buffers with slow edges at the
-  # register pins. Each clock buffer that drives a pin slower than 0.16 ns at the slow corner
-  # becomes sg13g2_buf_16. At 0.18 ns (about the 150 ps that sign-off allows at typical) the fifth
-  # pass ended with 4 pins at up to 169 ps, moved by the last round's own legalising and routing.
-  set clock_drivers {}
-  foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < $clock_pin_slew} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$driver eq ""} continue
-    set cell [get_cells -of_objects $driver]
-    if {[get_property $cell ref_name] in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
-      dict set clock_drivers [get_full_name $cell] 1
-    }
+# Clock wires that detour round the macro rows leave some leaf buffers with slow edges at the
+# register pins. Each clock buffer that drives a pin slower than 0.16 ns at the slow corner
+# becomes sg13g2_buf_16. At 0.18 ns (about the 150 ps that sign-off allows at typical) the fifth
+# pass ended with 4 pins at up to 169 ps, moved by the last round's own legalising and routing.
+# Both modes mend them: the sixth pass ended on a functional round, and from the seventh pass a
+# shift round follows it, whose routing moves clock wires too.
+set clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $clock_pin_slew} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  if {[get_property $cell ref_name] in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+    dict set clock_drivers [get_full_name $cell] 1
   }
-  foreach name [dict keys $clock_drivers] {
-    replace_cell [get_cells $name] sg13g2_buf_16
-  }
-  puts "$stage: [dict size $clock_drivers] clock buffers made sg13g2_buf_16"
-  buffer_slow_clock_pins $clock_pin_slew
 }
+foreach name [dict keys $clock_drivers] {
+  replace_cell [get_cells $name] sg13g2_buf_16
+}
+puts "$stage: [dict size $clock_drivers] clock buffers made sg13g2_buf_16"
+buffer_slow_clock_pins $clock_pin_slew
 
 if {$mode eq "shift" && $round == 2} {
   balance_test_clocks $tag
@@ -72,6 +72,7 @@ buffer_overloaded_drivers $tag
 if {$mode eq "shift"} {
   buffer_macro_outputs $tag
 } else {
+  skew_macro_captures $tag 0.15
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
 }
 

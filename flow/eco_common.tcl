@@ -79,6 +79,24 @@ proc route_with_antennas {stage} {
     clear_guide_congestion
     detailed_route_retrying $drc
   }
+  # One clock leaf net kept a Metal2 wire of 216 times its register's clock gate area through three
+  # diode rounds in every round of the sixth pass, the diode landing on another part of the net each
+  # time. A gate still over the rule after the diode rounds gets an sg13g2_buf_8 beside it, whose
+  # input has three times the gate area of a register's clock pin, and the design is routed again.
+  if {$violations > 0} {
+    set before [snapshot_cells]
+    global_route -start_incremental
+    set buffered [buffer_antenna_gates $stage]
+    legalise_changed_cells $before
+    unroute_touched_nets $before
+    global_route -end_incremental -allow_congestion
+    clear_guide_congestion
+    detailed_route_retrying $drc
+    sta::redirect_string_begin
+    set violations [check_antennas]
+    sta::redirect_string_end
+    puts "$stage: $buffered gates over the antenna rule given a buffer, $violations nets over the rule after"
+  }
   sta::redirect_file_begin $::report_dir/${stage}_antenna.rpt
   check_antennas -verbose
   sta::redirect_file_end
@@ -392,4 +410,164 @@ proc clock_source {iterm} {
     }
   }
   return ""
+}
+
+# the gates that check_antennas finds over the rule, each given an sg13g2_buf_8 beside it
+proc buffer_antenna_gates {stage} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  set count [check_antennas -verbose]
+  set report [sta::redirect_string_end]
+  set pins [dict create]
+  set pin ""
+  foreach line [split $report \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {VIOLATED} $line]} {
+      if {$pin eq ""} {
+        error "$stage: an antenna violation with no pin before it: $line"
+      }
+      dict set pins $pin 1
+    }
+  }
+  if {$count > 0 && [dict size $pins] == 0} {
+    error "$stage: $count nets over the antenna rule, but no violating pin read from the report"
+  }
+  set buffered 0
+  foreach name [dict keys $pins] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "$stage: no instance for the antenna pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      puts "$stage: antenna pin $name is not a standard cell input, left to sign-off"
+      continue
+    }
+    set load [get_pins -quiet $name]
+    if {[llength $load] != 1} {
+      error "$stage: the antenna pin $name is not found in the timing graph"
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_full_name $load]] \
+      -location [list [microns $x] [microns $y]] -buffer_name antenna_buffer_${stage}_$buffered -net_name antenna_buffer_${stage}_$buffered
+    puts "$stage: antenna gate $name given an sg13g2_buf_8"
+    incr buffered
+  }
+  return $buffered
+}
+
+# The SRAMs' read data goes straight to read-data registers, which a clock gate loads only on a
+# read. The balancing works on placement and global-route estimates, and on the sixth pass's
+# extracted wires frame 3's read-data registers clocked 1.39 ns before their macro at the slow
+# corner (4.72 against 6.11 ns), so that 211 read paths missed setup by up to 0.562 ns at sign-off.
+# Each leaf clock net whose registers capture a macro path with less than the margin gets a delay
+# chain ahead of those registers: as long as the largest shortfall among them, and no longer than
+# the least setup slack of the paths that they launch, less the margin. The read paths then borrow
+# from the next stage, on the extracted wires that sign-off reads. The steps are the cells' delays
+# at the slow corner in the sixth pass's sign-off paths; the chains are measured again after each
+# pass and topped up ahead of their first cell.
+proc skew_macro_captures {tag margin} {
+  set steps {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.245 sg13g2_buf_8 0.10}
+  set register_clocks [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
+  }
+  set count 0
+  set chains [dict create]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set need [dict create]
+    set endpoints 0
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+      foreach path [find_timing_paths -from $macro -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        if {[[sta::sta_to_db_master [get_lib_cells -of_objects $register]] isBlock]} continue
+        set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin] != 1 || ![dict exists $register_clocks [get_full_name $clock_pin]]} continue
+        set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+        set shortfall [expr {$margin - [get_property $path slack]}]
+        if {![dict exists $need $leaf] || [dict get $need $leaf] < $shortfall} {
+          dict set need $leaf $shortfall
+        }
+        incr endpoints
+      }
+    }
+    set inserted 0
+    dict for {leaf shortfall} $need {
+      set registers {}
+      set allow 1e9
+      foreach pin [get_pins -of_objects [get_nets $leaf] -filter "direction == input"] {
+        if {![dict exists $register_clocks [get_full_name $pin]]} continue
+        set register [get_cells -of_objects $pin]
+        if {[[sta::sta_to_db_master [get_lib_cells -of_objects $register]] isBlock]} continue
+        lappend registers $pin
+        foreach output [get_pins -of_objects $register -filter "direction == output"] {
+          set slack [get_property $output slack_max]
+          if {$slack ne "" && abs($slack) < 1e6} {
+            set allow [expr {min($allow, $slack)}]
+          }
+        }
+      }
+      if {[llength $registers] == 0} continue
+      set delay [expr {min($shortfall, $allow - $margin)}]
+      puts [format "%s: pass %d, leaf %s, %d registers, read shortfall %.3f ns, launch slack %.3f ns, delay %.3f ns" \
+        $tag $pass $leaf [llength $registers] $shortfall $allow $delay]
+      if {$delay < 0.05} continue
+      # A leaf that a chain already drives gets its new cells ahead of the chain's first cell.
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+      set chained [dict exists $chains [get_full_name $driver]]
+      if {$chained} {
+        set head [dict get $chains [get_full_name $driver]]
+        set loads [list [get_full_name [get_pins -of_objects [get_cells $head] -filter "direction == input"]]]
+        lassign [centre [sta::sta_to_db_inst [get_cells $head]]] x y
+        set cells {}
+      } else {
+        set loads [lmap pin $registers {get_full_name $pin}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $registers {
+          lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] px py
+          set sum_x [expr {$sum_x + $px}]
+          set sum_y [expr {$sum_y + $py}]
+        }
+        set x [expr {$sum_x / [llength $registers]}]
+        set y [expr {$sum_y / [llength $registers]}]
+        # an sg13g2_buf_8 drives the registers, and the delay cells go ahead of it
+        set cells {sg13g2_buf_8}
+        set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
+      }
+      foreach {cell step} $steps {
+        while {$delay >= $step * 0.75} {
+          lappend cells $cell
+          set delay [expr {$delay - $step}]
+        }
+      }
+      if {[llength $cells] == 0} continue
+      set last ""
+      foreach cell $cells {
+        set name ${tag}_capture_skew_${count}_
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $name -net_name $name
+        set last [get_full_name [get_cells $name*]]
+        set loads [list [get_full_name [get_pins -of_objects [get_cells $name*] -filter "direction == input"]]]
+        incr count
+        incr inserted
+      }
+      # the chain's last cell drives the registers and its first cell is the head
+      if {$chained} {
+        dict set chains [get_full_name $driver] $last
+      } else {
+        set first_name ${tag}_capture_skew_[expr {$count - [llength $cells]}]_
+        dict set chains [get_full_name [get_cells $first_name*]] $last
+      }
+    }
+    puts "$tag: pass $pass, $endpoints macro read endpoints under a margin of $margin ns, $inserted skew cells"
+    if {$inserted == 0} break
+  }
+  puts "$tag: $count skew cells ahead of macro read registers"
+  return $count
 }

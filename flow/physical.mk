@@ -82,8 +82,10 @@ $(FLOW)/8_route.odb: $(FLOW)/8_groute.odb flow/route.tcl $(FLOW_COMMON) | $(PHYS
 # Repair on the extracted routed database, in rounds that alternate between the functional and
 # the shift constraints. Each round routes what it changed and is extracted again for the next, and
 # the stage ends after two rounds in a row that found nothing to repair, or after ECO_ROUNDS. Each
-# round takes a detailed route of 20 to 30 minutes, so the third round is the last.
-ECO_ROUNDS ?= 3
+# round takes a detailed route of 20 to 30 minutes. The fourth round is the last, so that the stage
+# ends on a shift round: the sixth pass ended on its third, functional round, whose clock-pin
+# buffers left shift hold at -0.652 ns with no shift repair after them.
+ECO_ROUNDS ?= 4
 
 $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_common.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	input=8_route; idle=0; \
