@@ -77,8 +77,10 @@ if {$mode eq "shift"} {
 }
 
 # With both corners in one session the fast corner's hold read up to 30 ps better than sign-off's
-# on two endpoints of the fourth pass, so hold is repaired with a 60 ps margin.
-repair_timing -hold -hold_margin 0.06 -max_utilization 72 -max_buffer_percent 10
+# on two endpoints of the fourth pass. The sixth pass's last round repaired func hold to +0.060 ns
+# in this view, and sign-off read -0.006 ns on two endpoints after the round's routing, so hold is
+# repaired with a 100 ps margin.
+repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 10
 
 set changed [changed_cells $before]
 if {$changed == 0} {
