@@ -571,3 +571,76 @@ proc skew_macro_captures {tag margin} {
   puts "$tag: $count skew cells ahead of macro read registers"
   return $count
 }
+
+# A clock gate's enable is timed against the gate's own clock pin, which comes before the registers
+# that it gates by the depth of its subtree and of the balancing chain after it (1.16 ns for a read
+# gate of the sixth pass at the slow corner). That pass ended with the enable of _50354_ at -0.384 ns
+# at sign-off, which sizing could not close. A gate whose enable misses the margin gets delay cells
+# ahead of its clock pin: as many as the shortfall, and no more than the least setup slack of the
+# paths that its registers and macros launch, less the margin. Each pass reads the slack again.
+# The branch gates at the root are left to sizing: they gate hundreds of registers (the output
+# gate's registers launched at -0.091 ns in a probe), and a probe that put 0.95 ns ahead of the
+# frame read gate read a worst setup slack of -13.075 ns in the design, on no path that
+# find_timing_paths reports; the cause is not found.
+proc skew_clock_gates {tag margin} {
+  set steps {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.245 sg13g2_buf_8 0.10}
+  set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
+  set count 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set need [dict create]
+    foreach path [find_timing_paths -to $enables -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set gate [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      if {$gate in $::branch_gates} continue
+      dict set need $gate [expr {$margin - [get_property $path slack]}]
+    }
+    set inserted 0
+    dict for {gate shortfall} $need {
+      # the registers and macros behind the gate, through buffers, delay cells and further gates
+      set allow 1e9
+      set sinks 0
+      set pending [list [get_pins -of_objects [get_cells $gate] -filter "direction == output"]]
+      while {[llength $pending] > 0} {
+        set driver [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          set master [get_property $cell ref_name]
+          if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || $master eq "sg13g2_slgcp_1"} {
+            lappend pending [get_pins -of_objects $cell -filter "direction == output"]
+            continue
+          }
+          incr sinks
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {$slack ne "" && abs($slack) < 1e6} {
+              set allow [expr {min($allow, $slack)}]
+            }
+          }
+        }
+      }
+      set delay [expr {min($shortfall, $allow - $margin)}]
+      puts [format "%s: pass %d, clock gate %s, %d sinks, enable shortfall %.3f ns, launch slack %.3f ns, delay %.3f ns" \
+        $tag $pass $gate $sinks $shortfall $allow $delay]
+      set cells {}
+      foreach {cell step} $steps {
+        while {$delay >= $step * 0.75} {
+          lappend cells $cell
+          set delay [expr {$delay - $step}]
+        }
+      }
+      set clock_pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
+      lassign [centre [sta::sta_to_db_inst [get_cells $gate]]] x y
+      foreach cell $cells {
+        set name ${tag}_gate_skew_${count}_
+        insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $clock_pin]] -location [list $x $y] \
+          -buffer_name $name -net_name $name
+        incr count
+        incr inserted
+      }
+    }
+    puts "$tag: pass $pass, [dict size $need] clock gate enables under a margin of $margin ns, $inserted skew cells"
+    if {$inserted == 0} break
+  }
+  return $count
+}
