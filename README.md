@@ -118,7 +118,7 @@ NumPy and the IHP SG13G2 PDK (`$PDK_ROOT`, with the flow platform under
 | `make ci` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off run and the floorplan check, ending with a count of passed and failed steps |
 | `make synth` | synthesis into build/flow/synth |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
-| `make gds` | clock tree with balancing, global route with repair, detailed route, the repair rounds on the extracted routed database (functional and shift constraints in turn, until neither finds work, at most `ECO_ROUNDS` = 3), finish with a clock report per corner, and the GDS with seal ring and fill |
+| `make gds` | clock tree with balancing, global route with repair, detailed route, the repair rounds on the extracted routed database (functional and shift constraints in turn, until neither finds work, at most `ECO_ROUNDS` = 4, so that the last is a shift round; the functional rounds give the SRAM read registers and late clock-gate enables delay cells on their clocks, within their launch slack), finish with a clock report per corner, and the GDS with seal ring and fill |
 | `make signoff` | the full sign-off run in all modes and corners on the GDS, in build/flow/signoff, then the project checks, the hand-off views and the analyses (`make project-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make project-checks` | layout checks, gate-level scan shift, BIST and standby power on the final netlist, the four-state simulation, the fill script's bad-input test, and the stricter antenna deck on the final GDS (`make antenna-strict`, about 30 minutes) |
 | `make handoff` | the hand-off views and tables from the final database and the sign-off run (doc/handoff.rst), in build/flow/handoff; `make handoff-test` feeds each script a broken input |
