@@ -73,8 +73,8 @@ if {$mode eq "shift"} {
   buffer_macro_outputs $tag
 } else {
   skew_macro_captures $tag 0.15
-  skew_clock_gates $tag 0.15
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
+  skew_clock_gates $tag 0.15 1.0
 }
 
 # With both corners in one session the fast corner's hold read up to 30 ps better than sign-off's

@@ -575,17 +575,21 @@ proc skew_macro_captures {tag margin} {
 # A clock gate's enable is timed against the gate's own clock pin, which comes before the registers
 # that it gates by the depth of its subtree and of the balancing chain after it (1.16 ns for a read
 # gate of the sixth pass at the slow corner). That pass ended with the enable of _50354_ at -0.384 ns
-# at sign-off, which sizing could not close. A gate whose enable misses the margin gets delay cells
-# ahead of its clock pin: as many as the shortfall, and no more than the least setup slack of the
-# paths that its registers and macros launch, less the margin. Each pass reads the slack again.
+# at sign-off, which sizing could not close. A gate whose enable still misses the margin after the
+# round's setup repair gets delay cells ahead of its clock pin: as many as the shortfall, no more
+# than the least setup slack of the paths that its registers and macros launch, nor than the
+# enable's own hold slack, each less the margin, and at most the limit in one round. Each pass
+# reads the slack again. Put ahead of the setup repair in a trial of the seventh pass, it gave
+# _50354_ 3.47 ns before sizing had worked, and hold repair then left 1.89 ns of hold unmended.
 # The branch gates at the root are left to sizing: they gate hundreds of registers (the output
 # gate's registers launched at -0.091 ns in a probe), and a probe that put 0.95 ns ahead of the
 # frame read gate read a worst setup slack of -13.075 ns in the design, on no path that
 # find_timing_paths reports; the cause is not found.
-proc skew_clock_gates {tag margin} {
+proc skew_clock_gates {tag margin limit} {
   set steps {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.245 sg13g2_buf_8 0.10}
   set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
   set count 0
+  set given [dict create]
   for {set pass 1} {$pass <= 3} {incr pass} {
     set need [dict create]
     foreach path [find_timing_paths -to $enables -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
@@ -596,6 +600,9 @@ proc skew_clock_gates {tag margin} {
     }
     set inserted 0
     dict for {gate shortfall} $need {
+      if {![dict exists $given $gate]} {
+        dict set given $gate 0.0
+      }
       # the registers and macros behind the gate, through buffers, delay cells and further gates
       set allow 1e9
       set sinks 0
@@ -619,9 +626,15 @@ proc skew_clock_gates {tag margin} {
           }
         }
       }
-      set delay [expr {min($shortfall, $allow - $margin)}]
-      puts [format "%s: pass %d, clock gate %s, %d sinks, enable shortfall %.3f ns, launch slack %.3f ns, delay %.3f ns" \
-        $tag $pass $gate $sinks $shortfall $allow $delay]
+      # The same delay takes hold slack from the enable, which repair cannot give back without
+      # taking setup from it again.
+      set enable_hold [get_property [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == GATE"] slack_min]
+      if {$enable_hold eq "" || abs($enable_hold) > 1e6} {
+        error "$tag: no hold slack at the enable of $gate"
+      }
+      set delay [expr {min($shortfall, $allow - $margin, $enable_hold - $margin, $limit - [dict get $given $gate])}]
+      puts [format "%s: pass %d, clock gate %s, %d sinks, enable shortfall %.3f ns, launch slack %.3f ns, enable hold slack %.3f ns, delay %.3f ns" \
+        $tag $pass $gate $sinks $shortfall $allow $enable_hold $delay]
       set cells {}
       foreach {cell step} $steps {
         while {$delay >= $step * 0.75} {
@@ -632,6 +645,7 @@ proc skew_clock_gates {tag margin} {
       set clock_pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
       lassign [centre [sta::sta_to_db_inst [get_cells $gate]]] x y
       foreach cell $cells {
+        dict set given $gate [expr {[dict get $given $gate] + [dict get $steps $cell]}]
         set name ${tag}_gate_skew_${count}_
         insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $clock_pin]] -location [list $x $y] \
           -buffer_name $name -net_name $name
