@@ -753,11 +753,13 @@ The offsets are set on placement and global-route estimates, and the routed
 wires move them. The post-route repair therefore lends time on the extracted
 wires where a read path or a clock gate's enable still misses setup by less
 than a margin of 0.15 ns at the slow corner: a leaf clock net of read-data
-registers gets delay cells ahead of those registers, and a synthesis clock
-gate gets delay cells ahead of its clock pin. Each loan is no larger than the
-least setup slack, less the margin, of the paths that the delayed registers
-and macros launch, and the hold repair that follows in the same round covers
-the paths into them. The branch gates at the root are not delayed.
+registers gets delay cells ahead of those registers, and, after the round's
+setup repair, a synthesis clock gate gets delay cells ahead of its clock pin.
+Each loan is no larger than the least setup slack, less the margin, of the
+paths that the delayed registers and macros launch; a gate's loan is also no
+larger than its enable's hold slack, less the margin, and at most 1 ns a
+round. The hold repair that follows in the same round covers the paths into
+the delayed registers. The branch gates at the root are not delayed.
 
 Transmitter interface
 ~~~~~~~~~~~~~~~~~~~~~
