@@ -227,3 +227,48 @@ folder.
      - 0 router
      - not read
      - Sixth route
+   * - delay chains ahead of the SRAM read registers, probe on a copy of the sixth pass's second-round database, no routing (build/skewprobe)
+     - timing on the round's extraction
+     - read paths -0.784 to above +0.10 (flow); worst -0.725 at the frame read gate's enable
+     - not read
+     - +0.011 before, -0.191 after (flow)
+     - not run
+     - not run
+     - not read
+     - Seventh route
+   * - read-data chains in a third repair round on a copy of the sixth pass's second-round database, 4 threads (build/eco9)
+     - one repair round, routed, not extracted
+     - -0.204 after setup repair (flow, `_50354_` enable)
+     - -0.6 (flow)
+     - +0.060 after hold repair (flow)
+     - 0
+     - 0 router; antenna 0 nets after the gate buffer
+     - not read
+     - Seventh route
+   * - clock-gate delay ahead of the setup repair, fresh clone at 1fc7a03 (build clean8)
+     - first repair round; stopped
+     - +0.037 after setup repair (flow)
+     - 0.0 (flow)
+     - -1.888 after hold repair (flow, RSZ-0064)
+     - 0
+     - not run
+     - not read
+     - Seventh route
+   * - clock-gate delay after the setup repair, bounded by the enable's hold; probe on the sixth pass's second-round database, no routing
+     - timing on the round's extraction
+     - -0.050 (flow, the frame read gate's enable)
+     - not read
+     - +0.100 after hold repair, 656 buffers (flow)
+     - not run
+     - not run
+     - not read
+     - Seventh route
+   * - fresh clone at e1e27ad (build clean9), stopped in its first repair round with its make process
+     - first repair round, before routing
+     - -1.636 after setup repair, `_50354_` enable from -0.924 to +0.036 by its 1.0 ns delay (flow)
+     - -8.2 (flow)
+     - +0.100 after hold repair, 1,288 buffers (flow)
+     - 0
+     - not run
+     - not read
+     - Seventh route

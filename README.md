@@ -47,8 +47,15 @@ route changed two untouched nets (Carillon-EXC metal-only ECO document).
 
 The commits after 91d6e49 change the records (runs/, with runs/signoff.csv
 from the record run, and `signoff/pending` for the sixth pass's items), the
-documents, the hand-off test's expected message and the ECO example; no RTL,
-constraint, bench or flow-stage file.
+documents, the hand-off test's expected message and the ECO example, and,
+from commit d035698, the repair rounds on the extracted routed database
+(flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk): delay
+on the SRAM read registers' clocks and on late clock-gate enables within
+their launch slack, a fourth round in shift, clock-pin slew in both modes,
+hold at a 100 ps margin and a buffer beside a gate that the diode rounds
+leave over the antenna rule (runs/index.rst lists the probes and trials). No
+RTL, constraint or bench file changed. The figures below are the sixth
+pass's until a full pass of the changed rounds is recorded.
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
