@@ -272,3 +272,12 @@ folder.
      - not run
      - not read
      - Seventh route
+   * - seventh pass: read-register and clock-gate delay after routing, four repair rounds; fresh clone at bf87ef1
+     - GDS and sign-off
+     - -0.084 (sign-off, slow; 3 endpoints)
+     - -0.21 (sign-off, slow)
+     - met in every mode and corner, worst +0.083 fast (sign-off)
+     - 0
+     - 0 router
+     - 865,589 (flow)
+     - Seventh route
