@@ -124,3 +124,90 @@ then put 8 cells ahead of the gates under the margin, and none ahead of
 reads -0.084 ns at that gate's enable (its tx_clk figure of -5.484 ns mixes
 the two corners of its session, as the sixth pass's -5.130 ns did). The final database has
 48,570 cells at 60.9% utilization.
+
+Sign-off
+--------
+
+The pass's sign-off run (build/flow/signoff of the clone, with
+`--record`) had printed every check but `drc` and `record` when this record
+was written; the density deck was still running, so the run's verdict line,
+its report.json and the renewed runs/signoff.csv were not read, and
+runs/signoff.csv remains the sixth pass's. The stricter antenna deck, `make
+handoff` and `make analyses` had not finished either. Figures from the
+printed checks and the project checks of the same `make signoff`:
+
+.. list-table:: Sign-off, sixth and seventh pass
+   :header-rows: 1
+
+   * - Item
+     - Sixth pass
+     - Seventh pass
+   * - setup, slow, func and bist
+     - -0.562 ns, 214 endpoints (211 frame macro read paths)
+     - -0.084 ns, 3 of 13,255 endpoints: `_50457_` enable, the frame read gate's enable (-0.055), `u_frame_buffer.word_q[12]/SCD` (-0.066)
+   * - setup, typical and fast
+     - met (+0.512, +0.589)
+     - met (+0.497, +0.595)
+   * - hold, every mode and corner
+     - -0.652 ns shift slow, -0.006 ns fast
+     - met; worst +0.083 ns (fast), shift slow +0.100 ns
+   * - clock-pin slew, typical
+     - 290 ps, 3 pins
+     - 292.84 ps, 3 pins (`u_frame_buffer.word_q[45]/CLK` worst)
+   * - port skew
+     - met (shift worst 1.05 ns)
+     - fails: shift 2.01 ns slow, 1.63 typ, 1.35 fast against 1.2 (28 scan registers over at slow); func 0.54 and bist 0.52 ns against 0.5 on the tx_data registers
+   * - slew and capacitance
+     - 3 macro input and 5 macro output pins
+     - met (28 of 30 items; the two failing items are the stale pending rows)
+   * - antenna (sign-off)
+     - 1 net, 216 against 200
+     - 0 nets
+   * - routing
+     - 0 router violations; top layer (tool row)
+     - 7 Metal5 shorts to the supply straps on 4 nets rerouted by the last round (rules/Short/Metal5, shorts); top layer (tool row)
+   * - LVS
+     - 24 of 24
+     - 23 of 24: one short, VDD with VSS with `u_frame_0.write_data[38]`
+   * - equiv, bench, coverage, gatesim, rtl, mutants, power, ir, grid, macros, crossings, structure, placement, sdc, constraints, exceptions
+     - pass
+     - pass
+   * - standby power (`make gate-standby`)
+     - 10.26%
+     - 10.52% (4.561 of 43.354 mW; clock 3.353 mW), pass
+   * - scan shift, BIST on the final netlist, four-state
+     - pass
+     - pass (4 chains, 11 macros, BIST done after 5,755 cycles)
+   * - layout checks
+     - utilization 60.2%, spares 127.6 um, decap 87.0%
+     - utilization 60.9%, spares 127.6 um from 136 groups, decap 83.2%, TopMetal2 spacing and routing layers pass
+
+Four rows of `signoff/pending` (hold at fast and in shift, the antenna net,
+macro pin slew and capacitance) failed as "nothing fails under the pending
+row"; they are removed, and rows for the port skew and the supply shorts are
+added with their causes.
+
+Causes
+------
+
+Setup
+  The read-register delay closed the macro read paths. What remains are two
+  clock-gate enables that the gate delay may not take (`_50457_`, whose
+  registers launch at -0.037 ns; the frame read gate, a branch gate) and one
+  scan-data pin.
+
+Port skew
+  The delay that the rounds put on gated registers' clocks counts against
+  the port skew limits: in shift every scan register is a port register, and
+  the limit is 1.2 ns from their mean. The bounds that the rounds apply are
+  setup and hold slack only. By reasoning, a bound on each delayed register's
+  arrival against the mean of its mode's port registers is the next step;
+  it was not tried.
+
+Supply shorts
+  The fourth round's detailed route ended with 21 violations on 4 nets, near
+  the Metal5 straps east of frame 0, and the round's single reroute of those
+  nets left 7 shorts to the straps. The sixth pass's rounds ended with 0
+  violations. The cause of the router's failure there is not found; a loop of
+  reroutes until the report is empty, or a stage that fails on a routing
+  violation, is the next step.
