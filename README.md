@@ -12,50 +12,40 @@ and 56 pads.
 
 ## Status
 
-This is **release 1.0**, and the design is **not signed off**. RTL,
-reference model, testbench, constraints and the whole flow to a filled GDS are
-in place, and one `make signoff` from a clean checkout builds everything and
-runs the full sign-off in all three modes and corners, the project's own
-checks, the hand-off views and the analyses. The release run is the sixth
-pass (runs/sixth_route.rst): `make signoff` in a fresh clone of commit 91d6e49
-with an empty build folder, at the Makefile's 8 threads, with no restart. Its
-sign-off run ended SIGNOFF FAIL with 24 checks passed. `signoff run
---record` on the same build renewed runs/signoff.csv, and `signoff run
---release` then ended SIGNOFF FAIL with 25 checks passed (failed: routing,
-antenna, slack, clocks, electrical).
+The design is **not signed off**. RTL, reference model, testbench,
+constraints and the whole flow to a filled GDS are in place, and one `make
+signoff` from a clean checkout builds everything and runs the full sign-off in
+all three modes and corners, the project's own checks, the hand-off views and
+the analyses.
 
-Closed in the release run: DRC, LVS (24 of 24), recovery, pulse width, port
-skew in every mode, fanout, equivalence, crossings, gate-level simulation,
-bench, coverage, mutants, power, IR drop, macros, grid, constraints and goals;
-standby power (10.26% of full load against 15%), scan shift and BIST on the
-final netlist, the four-state run and the layout checks (utilization,
-spares, decap, TopMetal2 spacing, routing layers).
+The latest pass is the seventh (runs/seventh_route.rst): `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit bf87ef1 with an empty build
+folder, at the Makefile's 8 threads, with no restart. Its repair rounds put
+delay on the SRAM read registers' clocks and on late clock-gate enables, and
+end on a shift round. When its record was written the sign-off run had
+printed every check but `drc` and `record`: hold, antenna, slew and
+capacitance, fanout, recovery and pulse width were met in every mode and
+corner, setup at the slow corner was -0.084 ns at 3 endpoints (sixth pass
+-0.562 ns at 214), and it newly failed port skew (shift 2.01 ns against 1.2)
+and routing and LVS on 7 shorts to the Metal5 straps left by its last round.
+Its verdict line, runs/signoff.csv from it, the stricter antenna deck, the
+hand-off views and the analyses were not read; runs/signoff.csv is still the
+sixth pass's.
 
-Open in the release run, each sign-off item a row of `signoff/pending` with
-its cause:
-setup at the slow corner (-0.562 ns, the frame macros' read paths, whose clock
-pins come 0.20 to 0.79 ns after their registers), hold in shift at the slow
-corner (-0.652 ns, six host-port registers) and at the fast corner (-0.006 ns,
-two endpoints), clock-pin slew (290 ps at 3 pins), slew at 3 and capacitance
-at 5 macro pins, one antenna net (216 against 200) and the routing `tool:`
-row. The project's stricter antenna deck fails at 2 gate locations. The
-hand-off scripts' bad-input test missed one of 16 in the release run, on a
-count written into the test; the test was corrected afterwards and caught 16
-of 16 on the release build (see runs/sixth_route.rst). The metal-only ECO
-example stops on the release database, as its check requires, because its
-route changed two untouched nets (Carillon-EXC metal-only ECO document).
+Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
+fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed, and 25
+under the release bars. The hand-off notes and the metal-only ECO document
+describe release 1.0's database. Between 91d6e49 and bf87ef1 the flow
+changed only in the repair rounds on the extracted routed database
+(flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk); no RTL,
+constraint or bench file changed, and commits after bf87ef1 change only the
+records, documents and `signoff/pending`.
 
-The commits after 91d6e49 change the records (runs/, with runs/signoff.csv
-from the record run, and `signoff/pending` for the sixth pass's items), the
-documents, the hand-off test's expected message and the ECO example, and,
-from commit d035698, the repair rounds on the extracted routed database
-(flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk): delay
-on the SRAM read registers' clocks and on late clock-gate enables within
-their launch slack, a fourth round in shift, clock-pin slew in both modes,
-hold at a 100 ps margin and a buffer beside a gate that the diode rounds
-leave over the antenna rule (runs/index.rst lists the probes and trials). No
-RTL, constraint or bench file changed. The figures below are the sixth
-pass's until a full pass of the changed rounds is recorded.
+Open after the seventh pass, each sign-off item a row of `signoff/pending`
+with its cause: setup at the slow corner (-0.084 ns: two clock-gate enables
+and a scan-data pin), clock-pin slew (292.84 ps at 3 pins), port skew (shift
+2.01 ns, func 0.54 ns), the Metal5 supply shorts (routing and LVS), and the
+routing `tool:` row.
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -68,27 +58,28 @@ macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
 
-Figures below come from the release run (sixth pass, commit 91d6e49), at the
-slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless
+Figures below come from the seventh pass (commit bf87ef1) where the column
+names it, and otherwise from the release run (sixth pass, commit 91d6e49), at
+the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless
 named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | sign-off: -0.562 ns, 214 of 13,250 endpoints, 211 of them frame macro read paths; met at typical (+0.512) and fast (+0.589); recovery and pulse width met | runs/sixth_route.rst |
-| hold, every corner and mode | >= 0 with 50 ps uncertainty | -0.652 ns in shift at slow (6 host-port endpoints), -0.006 ns at fast (2 endpoints); met at typical | runs/sixth_route.rst |
-| clock-pin slew | at most 150 ps at typical | 290 ps, 3 of 5,966 pins over | runs/sixth_route.rst |
-| port skew | within the port budgets | met in every mode and corner (shift: worst 1.05 ns against 1.2 ns) | runs/sixth_route.rst |
+| setup, slow corner | WNS >= 0 on the routed layout | seventh pass, sign-off: -0.084 ns, 3 of 13,255 endpoints (two clock-gate enables, one scan-data pin); met at typical (+0.497) and fast (+0.595); recovery and pulse width met | runs/seventh_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | seventh pass, sign-off: met in every mode and corner, worst +0.083 ns at fast | runs/seventh_route.rst |
+| clock-pin slew | at most 150 ps at typical | seventh pass: 292.84 ps, 3 of 5,966 pins over | runs/seventh_route.rst |
+| port skew | within the port budgets | seventh pass: fails, shift 2.01 ns slow against 1.2 ns (28 scan registers), func 0.54 ns against 0.5 ns; the sixth pass met every mode (shift 1.05 ns) | runs/seventh_route.rst |
 | clock insertion | reported per corner | mean 5.67 ns slow, 3.59 ns typical, 2.44 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt of the sixth pass |
 | macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | final, slow: banks 0.37 and 0.50 ns (banks 0 and 1), -0.13 and 0.10 ns (banks 2 and 3); frames -0.79 to -0.08 ns; symbol buffers 0.73 and 0.39 ns | build/flow/reports/final_clock_slow.rpt of the sixth pass |
-| utilization | 52% at RTL freeze | 60.2% final | runs/sixth_route.rst |
+| utilization | 52% at RTL freeze | seventh pass: 60.9% final | runs/seventh_route.rst |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, sixth pass |
 | standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 46,883 final | runs/sixth_route.rst |
 | static IR drop | at most 1.6% per rail at the workload's power | 0.26% (3.11 mV) on VDD and 0.24% (2.94 mV) on VSS at 70.67 mW; at 1.25 times that power see doc/analyses.rst | sign-off, sixth pass |
-| standby power | standard cells at most 15% of full load | 10.26% (4.37 of 42.56 mW; clock 3.18 mW), pass | `make gate-standby`, sixth pass |
-| spare cells | a group within 150 um of every site | 127.6 um on the final database, 136 groups | `make layout-checks`, sixth pass |
-| decap | at least half of the filler area | 87.0% | `make layout-checks`, sixth pass |
-| final GDS | no antenna, density, DRC or LVS error | DRC (rules and density) and LVS (24 of 24) pass; sign-off antenna fails on one net (216 of 200); the stricter deck fails at 2 gate locations beside transform bank 0 (worst 267.7 of 220) | runs/sixth_route.rst |
-| scan shift, BIST on the final netlist | every chain and every macro | 4 chains pass, 11 macros pass | `make gate-scan`, `make gate-bist`, sixth pass |
+| standby power | standard cells at most 15% of full load | seventh pass: 10.52% (4.561 of 43.354 mW; clock 3.353 mW), pass | `make gate-standby`, seventh pass |
+| spare cells | a group within 150 um of every site | seventh pass: 127.6 um, 136 groups | `make layout-checks`, seventh pass |
+| decap | at least half of the filler area | seventh pass: 83.2% | `make layout-checks`, seventh pass |
+| final GDS | no antenna, density, DRC or LVS error | seventh pass: sign-off antenna 0 nets; LVS 23 of 24 and routing fail on 7 shorts to the Metal5 straps; DRC and the stricter antenna deck not read. Sixth pass: DRC and LVS pass, antenna 1 net, stricter deck 2 gate locations beside transform bank 0 | runs/seventh_route.rst, runs/sixth_route.rst |
+| scan shift, BIST on the final netlist | every chain and every macro | seventh pass: 4 chains pass, 11 macros pass | `make gate-scan`, `make gate-bist`, seventh pass |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, pass | sign-off, sixth pass |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off, sixth pass |
 
