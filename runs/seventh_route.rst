@@ -128,13 +128,20 @@ the two corners of its session, as the sixth pass's -5.130 ns did). The final da
 Sign-off
 --------
 
-The pass's sign-off run (build/flow/signoff of the clone, with
-`--record`) had printed every check but `drc` and `record` when this record
-was written; the density deck was still running, so the run's verdict line,
-its report.json and the renewed runs/signoff.csv were not read, and
-runs/signoff.csv remains the sixth pass's. The stricter antenna deck, `make
-handoff` and `make analyses` had not finished either. Figures from the
-printed checks and the project checks of the same `make signoff`:
+The pass's sign-off run (build/flow/signoff of the clone, with `--record`)
+ended::
+
+    SIGNOFF FAIL carillon_exc (not signed off): 23 passed; failed: routing,
+    antenna, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+and wrote runs/signoff.csv. The antenna and electrical checks failed only on
+pending rows under which nothing failed any more. DRC passed (the kit's extra
+rules left out above 10,000 cells, as before). Power was 71.44 mW and IR drop
+0.254% (3.04 mV). The stricter antenna deck, `make handoff` and `make
+analyses` had not finished when this record was written, and are not
+reported here. Figures from the sign-off run and the project checks of the
+same `make signoff`:
 
 .. list-table:: Sign-off, sixth and seventh pass
    :header-rows: 1

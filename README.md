@@ -22,15 +22,15 @@ The latest pass is the seventh (runs/seventh_route.rst): `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit bf87ef1 with an empty build
 folder, at the Makefile's 8 threads, with no restart. Its repair rounds put
 delay on the SRAM read registers' clocks and on late clock-gate enables, and
-end on a shift round. When its record was written the sign-off run had
-printed every check but `drc` and `record`: hold, antenna, slew and
-capacitance, fanout, recovery and pulse width were met in every mode and
-corner, setup at the slow corner was -0.084 ns at 3 endpoints (sixth pass
--0.562 ns at 214), and it newly failed port skew (shift 2.01 ns against 1.2)
-and routing and LVS on 7 shorts to the Metal5 straps left by its last round.
-Its verdict line, runs/signoff.csv from it, the stricter antenna deck, the
-hand-off views and the analyses were not read; runs/signoff.csv is still the
-sixth pass's.
+end on a shift round. Its sign-off run ended SIGNOFF FAIL with 23 checks
+passed (failed: routing, antenna, lvs, slack, clocks, electrical) and wrote
+runs/signoff.csv. Hold, the sign-off antenna check, slew and capacitance,
+fanout, recovery, pulse width and DRC were met (antenna and electrical failed
+only on pending rows under which nothing failed any more); setup at the slow
+corner was -0.084 ns at 3 endpoints (sixth pass -0.562 ns at 214), and it
+newly failed port skew (shift 2.01 ns against 1.2) and routing and LVS on 7
+shorts to the Metal5 straps left by its last round. Its stricter antenna
+deck, hand-off views and analyses had not finished when it was recorded.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed, and 25
