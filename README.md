@@ -74,11 +74,11 @@ named.
 | utilization | 52% at RTL freeze | seventh pass: 60.9% final | runs/seventh_route.rst |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, sixth pass |
 | standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 46,883 final | runs/sixth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | 0.26% (3.11 mV) on VDD and 0.24% (2.94 mV) on VSS at 70.67 mW; at 1.25 times that power see doc/analyses.rst | sign-off, sixth pass |
+| static IR drop | at most 1.6% per rail at the workload's power | seventh pass: 0.254% (3.04 mV) at 71.44 mW; at 1.25 times the sixth pass's power see doc/analyses.rst | sign-off, seventh pass |
 | standby power | standard cells at most 15% of full load | seventh pass: 10.52% (4.561 of 43.354 mW; clock 3.353 mW), pass | `make gate-standby`, seventh pass |
 | spare cells | a group within 150 um of every site | seventh pass: 127.6 um, 136 groups | `make layout-checks`, seventh pass |
 | decap | at least half of the filler area | seventh pass: 83.2% | `make layout-checks`, seventh pass |
-| final GDS | no antenna, density, DRC or LVS error | seventh pass: sign-off antenna 0 nets; LVS 23 of 24 and routing fail on 7 shorts to the Metal5 straps; DRC and the stricter antenna deck not read. Sixth pass: DRC and LVS pass, antenna 1 net, stricter deck 2 gate locations beside transform bank 0 | runs/seventh_route.rst, runs/sixth_route.rst |
+| final GDS | no antenna, density, DRC or LVS error | seventh pass: sign-off antenna 0 nets; DRC passes; LVS 23 of 24 and routing fail on 7 shorts to the Metal5 straps; the stricter antenna deck not read. Sixth pass: DRC and LVS pass, antenna 1 net, stricter deck 2 gate locations beside transform bank 0 | runs/seventh_route.rst, runs/sixth_route.rst |
 | scan shift, BIST on the final netlist | every chain and every macro | seventh pass: 4 chains pass, 11 macros pass | `make gate-scan`, `make gate-bist`, seventh pass |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, pass | sign-off, sixth pass |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off, sixth pass |
