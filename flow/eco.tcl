@@ -72,9 +72,11 @@ buffer_overloaded_drivers $tag
 if {$mode eq "shift"} {
   buffer_macro_outputs $tag
 } else {
+  port_skew_setup
   skew_macro_captures $tag 0.15
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
   skew_clock_gates $tag 0.15 1.0
+  balance_port_registers $tag 0.15
 }
 
 # With both corners in one session the fast corner's hold read up to 30 ps better than sign-off's
@@ -82,6 +84,7 @@ if {$mode eq "shift"} {
 # in this view, and sign-off read -0.006 ns on two endpoints after the round's routing, so hold is
 # repaired with a 100 ps margin.
 repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 10
+diode_macro_inputs $tag 150
 
 set changed [changed_cells $before]
 if {$changed == 0} {

@@ -108,21 +108,69 @@ proc route_with_antennas {stage} {
 
 # Clock wires that detour round the macro rows leave registers on a slow edge even behind an
 # sg13g2_buf_16. Such a register gets an sg13g2_buf_8 of its own beside its clock pin.
+# Each leaf net driven by an sg13g2_buf_16 with a register clock pin over the limit gets an
+# sg13g2_buf_8 for each group of its register loads that lie within 50 um of one another, at the
+# group's centre, and not only one at the slow pin: in the seventh pass the last round gave one such
+# pin on clknet_4_7_0__23498_ a buffer, and the net, routed again round frame 4's neighbour, left
+# the three registers 230 um from it at 293 ps at the typical corner.
 proc buffer_slow_clock_pins {limit} {
-  set count 0
+  set nets [dict create]
+  set register_clocks [dict create]
   foreach pin [all_registers -clock_pins] {
+    dict set register_clocks [get_full_name $pin] 1
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew < $limit} continue
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_buf_16"} continue
-    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$register getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_full_name $pin]] \
-      -location [list [microns $x] [microns $y]] -buffer_name clock_pin_buffer_$count -net_name clock_pin_$count
-    incr count
+    dict set nets [get_full_name $net] $net
   }
-  puts "clock pins over $limit ns given a buffer: $count"
+  set count 0
+  set grouped 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || ![dict exists $register_clocks [get_full_name $pin]]} continue
+      lappend loads [list $pin {*}[centre $inst]]
+    }
+    # greedy groups: a load joins the first group with a member within 50 um of it
+    set groups {}
+    foreach load $loads {
+      lassign $load pin x y
+      set joined -1
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        foreach member [lindex $groups $index] {
+          lassign $member other ox oy
+          if {abs($x - $ox) + abs($y - $oy) <= 50.0} {
+            set joined $index
+            break
+          }
+        }
+        if {$joined >= 0} break
+      }
+      if {$joined < 0} {
+        lappend groups [list $load]
+      } else {
+        lset groups $joined [concat [lindex $groups $joined] [list $load]]
+      }
+    }
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $group {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set pins [lmap member $group {get_full_name [lindex $member 0]}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+        -buffer_name clock_pin_buffer_$count -net_name clock_pin_$count
+      incr count
+      incr grouped [llength $group]
+    }
+  }
+  puts "leaf nets with a clock pin over $limit ns: [dict size $nets], given $count buffers for $grouped register clock pins"
   return $count
 }
 
@@ -272,35 +320,85 @@ proc report_violations {stage} {
 }
 
 # The detailed route can end with a few violations. Every signal net that the router's report
-# names loses its wires and is routed again, once.
+# names loses its wires and is routed again, up to three times; from the second time on, so do the
+# signal nets whose global-route guides come within 10 um a time of a violation, to give the router room. In the
+# seventh pass one reroute cleared the first three rounds' violations, and left the fourth round's
+# 7 Metal5 shorts to the supply straps above frame 4 and symbol 0 for sign-off.
 proc reroute_violating_nets {stage} {
   set block [ord::get_db_block]
-  set channel [open $::report_dir/${stage}_drc.rpt]
-  set report [read $channel]
-  close $channel
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:([^ \n]+)} $report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets $name $net
-  }
-  puts "$stage: [regexp -all {violation type} $report] routing violations on [dict size $nets] signal nets"
-  if {[dict size $nets] == 0} {
-    return
-  }
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set drc $::report_dir/${stage}_drc.rpt
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt 1} {1} {incr attempt} {
+    set channel [open $drc]
+    set report [read $channel]
+    close $channel
+    set violations [regexp -all {violation type} $report]
+    set nets [dict create]
+    set boxes {}
+    foreach {match names x0 y0 x1 y1} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+      foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets $name $net
+      }
     }
+    if {[llength $boxes] != $violations} {
+      error "$stage: $violations routing violations in $drc, [llength $boxes] of them read"
+    }
+    puts "$stage: attempt $attempt, $violations routing violations on [dict size $nets] signal nets"
+    if {[dict size $nets] == 0 || $attempt > 3} break
+    set grow [expr {($attempt - 1) * 10.0}]
+    if {$grow > 0} {
+      set near 0
+      set grown {}
+      foreach violation $boxes {
+        lassign $violation x0 y0 x1 y1
+        lappend grown [list [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
+          [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
+      }
+      foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} continue
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          set gx0 [$box xMin]
+          set gy0 [$box yMin]
+          set gx1 [$box xMax]
+          set gy1 [$box yMax]
+          set hit 0
+          foreach violation $grown {
+            lassign $violation x0 y0 x1 y1
+            if {$gx1 >= $x0 && $gx0 <= $x1 && $gy1 >= $y0 && $gy0 <= $y1} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} {
+            dict set nets [$net getName] $net
+            incr near
+            break
+          }
+        }
+      }
+      puts "$stage: attempt $attempt, $near more nets within $grow um of a violation lose their wires"
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    clear_guide_congestion
+    detailed_route_retrying $drc
   }
-  global_route -end_incremental -allow_congestion
-  clear_guide_congestion
-  detailed_route_retrying $::report_dir/${stage}_drc.rpt
+  puts "$stage: $violations routing violations left"
   sta::redirect_file_begin $::report_dir/${stage}_antenna.rpt
   check_antennas -verbose
   sta::redirect_file_end
+  return $violations
 }
 
 # An incremental global route with -allow_congestion still marks the guides of an overflowing
@@ -480,6 +578,7 @@ proc skew_macro_captures {tag margin} {
   set count 0
   set chains [dict create]
   for {set pass 1} {$pass <= 3} {incr pass} {
+    port_skew_measure
     set need [dict create]
     set endpoints 0
     foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
@@ -514,9 +613,10 @@ proc skew_macro_captures {tag margin} {
         }
       }
       if {[llength $registers] == 0} continue
-      set delay [expr {min($shortfall, $allow - $margin)}]
-      puts [format "%s: pass %d, leaf %s, %d registers, read shortfall %.3f ns, launch slack %.3f ns, delay %.3f ns" \
-        $tag $pass $leaf [llength $registers] $shortfall $allow $delay]
+      set room [port_skew_room $registers $margin]
+      set delay [expr {min($shortfall, $allow - $margin, $room)}]
+      puts [format "%s: pass %d, leaf %s, %d registers, read shortfall %.3f ns, launch slack %.3f ns, port skew room %.3f ns, delay %.3f ns" \
+        $tag $pass $leaf [llength $registers] $shortfall $allow $room $delay]
       if {$delay < 0.05} continue
       # A leaf that a chain already drives gets its new cells ahead of the chain's first cell.
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
@@ -591,6 +691,7 @@ proc skew_clock_gates {tag margin limit} {
   set count 0
   set given [dict create]
   for {set pass 1} {$pass <= 3} {incr pass} {
+    port_skew_measure
     set need [dict create]
     foreach path [find_timing_paths -to $enables -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
                     -slack_max $margin] {
@@ -606,6 +707,7 @@ proc skew_clock_gates {tag margin limit} {
       # the registers and macros behind the gate, through buffers, delay cells and further gates
       set allow 1e9
       set sinks 0
+      set sink_clocks {}
       set pending [list [get_pins -of_objects [get_cells $gate] -filter "direction == output"]]
       while {[llength $pending] > 0} {
         set driver [lindex $pending 0]
@@ -618,6 +720,9 @@ proc skew_clock_gates {tag margin limit} {
             continue
           }
           incr sinks
+          if {[dict exists $::port_skew_registers [get_full_name $load]]} {
+            lappend sink_clocks $load
+          }
           foreach output [get_pins -of_objects $cell -filter "direction == output"] {
             set slack [get_property $output slack_max]
             if {$slack ne "" && abs($slack) < 1e6} {
@@ -632,9 +737,10 @@ proc skew_clock_gates {tag margin limit} {
       if {$enable_hold eq "" || abs($enable_hold) > 1e6} {
         error "$tag: no hold slack at the enable of $gate"
       }
-      set delay [expr {min($shortfall, $allow - $margin, $enable_hold - $margin, $limit - [dict get $given $gate])}]
-      puts [format "%s: pass %d, clock gate %s, %d sinks, enable shortfall %.3f ns, launch slack %.3f ns, enable hold slack %.3f ns, delay %.3f ns" \
-        $tag $pass $gate $sinks $shortfall $allow $enable_hold $delay]
+      set room [port_skew_room $sink_clocks $margin]
+      set delay [expr {min($shortfall, $allow - $margin, $enable_hold - $margin, $limit - [dict get $given $gate], $room)}]
+      puts [format "%s: pass %d, clock gate %s, %d sinks, enable shortfall %.3f ns, launch slack %.3f ns, enable hold slack %.3f ns, port skew room %.3f ns, delay %.3f ns" \
+        $tag $pass $gate $sinks $shortfall $allow $enable_hold $room $delay]
       set cells {}
       foreach {cell step} $steps {
         while {$delay >= $step * 0.75} {
@@ -656,5 +762,214 @@ proc skew_clock_gates {tag margin limit} {
     puts "$tag: pass $pass, [dict size $need] clock gate enables under a margin of $margin ns, $inserted skew cells"
     if {$inserted == 0} break
   }
+  return $count
+}
+
+# Sign-off holds each register on a port path within a limit of its clock's mean arrival at the
+# registers, at every corner: 0.5 ns for clk in the functional and BIST modes, and 1.2 ns in shift,
+# where scan_en makes every scan register a port register. The functional rounds' clock delays
+# (macro captures, clock gates, port registers) are bounded here at the slow corner, which spreads
+# the arrivals most. The seventh pass bounded them by slack alone: its capture chains left
+# u_frame_buffer.word_q[21] 2.01 ns after the shift mean, and the mean that they raised stood
+# 0.54 ns after the tx_data registers in the functional mode.
+set port_skew_shift 1.2
+set port_skew_func 0.5
+set port_skew_registers [dict create]
+set port_skew_mean 0.0
+
+# The registers that only clk reaches, macros left out, each with its limit: the functional one for
+# the registers behind the forwarded outputs tx_data and tx_strobe, which sign-off counts as the
+# functional port registers of clk (13 in the seventh pass), the shift one for the rest. The flow
+# leaves test_mode free, so clk reaches the host and SPI registers through their clock muxes as
+# well: those are left out, as sign-off's functional mode leaves them out of clk's mean. The
+# forwarded outputs are false paths in the flow (mute_forwarded_outputs), so their registers are
+# found through the netlist. The mean is read again by port_skew_measure.
+proc port_skew_setup {} {
+  set clk [get_clocks clk]
+  set ::port_skew_registers [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clk] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set others 0
+    foreach clock [get_property $pin clocks] {
+      if {$clock ne $clk} {
+        incr others
+      }
+    }
+    if {$others > 0} continue
+    dict set ::port_skew_registers [get_full_name $pin] [list $pin $::port_skew_shift]
+  }
+  if {[dict size $::port_skew_registers] == 0} {
+    error "port skew: no registers clocked by clk alone"
+  }
+  set count 0
+  foreach cell [get_fanin -to [get_ports {tx_data[*] tx_strobe}] -flat -only_cells -startpoints_only] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] != 1} continue
+    set name [get_full_name $clock_pin]
+    if {![dict exists $::port_skew_registers $name]} {
+      error "port skew: $name drives a forwarded output but is not a register of clk alone"
+    }
+    dict set ::port_skew_registers $name [list $clock_pin $::port_skew_func]
+    incr count
+  }
+  if {$count == 0} {
+    error "port skew: no register found behind tx_data and tx_strobe"
+  }
+  port_skew_measure
+  puts [format "port skew: %d registers of clk alone, %d of them behind the forwarded outputs, mean arrival %.3f ns" \
+    [dict size $::port_skew_registers] $count $::port_skew_mean]
+  return $count
+}
+
+proc port_skew_measure {} {
+  set values {}
+  dict for {name entry} $::port_skew_registers {
+    set arrival [get_property [lindex $entry 0] arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    error "port skew: no clock arrival at the registers of clk"
+  }
+  set ::port_skew_mean [mean $values]
+  return $::port_skew_mean
+}
+
+# How much later the given register clock pins may be clocked: the least of the mean plus each
+# pin's limit, less the margin, less its arrival. Pins of other clocks do not bound it.
+proc port_skew_room {pins margin} {
+  set room 1e9
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {![dict exists $::port_skew_registers $name]} continue
+    set limit [lindex [dict get $::port_skew_registers $name] 1]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} {
+      error "port skew: no clock arrival at $name"
+    }
+    set room [expr {min($room, $::port_skew_mean + $limit - $margin - $arrival)}]
+  }
+  return $room
+}
+
+# A register on a functional port path that the tree clocks earlier than the mean by more than its
+# limit less the margin gets a delay chain of its own, an sg13g2_buf_8 at its clock pin and delay
+# cells ahead of it, as long as brings it to the mean and no longer than the least setup slack of
+# the paths that it launches, less the margin. A chain from an earlier round is topped up ahead of
+# its first cell. A register later than the mean by more than that is reported; nothing here can
+# clock it earlier.
+proc balance_port_registers {tag margin} {
+  set steps {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.245 sg13g2_buf_8 0.10}
+  port_skew_measure
+  set count 0
+  set late 0
+  dict for {name entry} $::port_skew_registers {
+    lassign $entry pin limit
+    if {$limit != $::port_skew_func} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set offset [expr {$arrival - $::port_skew_mean}]
+    if {$offset > $limit - $margin} {
+      puts [format "%s: port register %s at %.3f ns, %.3f ns after the mean" $tag $name $arrival $offset]
+      incr late
+      continue
+    }
+    if {-$offset <= $limit - $margin} continue
+    set register [get_cells -of_objects $pin]
+    set allow 1e9
+    foreach output [get_pins -of_objects $register -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && abs($slack) < 1e6} {
+        set allow [expr {min($allow, $slack)}]
+      }
+    }
+    set delay [expr {min(-$offset, $allow - $margin)}]
+    puts [format "%s: port register %s at %.3f ns, mean %.3f ns, launch slack %.3f ns, delay %.3f ns" \
+      $tag $name $arrival $::port_skew_mean $allow $delay]
+    # the first cell of a chain that an earlier round put in
+    set head ""
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    while {[string match *_port_delay_* [get_full_name $driver]]} {
+      set head $driver
+      set input [get_pins -of_objects $driver -filter "direction == input"]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+    if {$head ne ""} {
+      set loads [list [get_full_name [get_pins -of_objects $head -filter "direction == input"]]]
+      set cells {}
+    } else {
+      set loads [list $name]
+      set cells {sg13g2_buf_8}
+      set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
+    }
+    foreach {cell step} $steps {
+      while {$delay >= $step * 0.75} {
+        lappend cells $cell
+        set delay [expr {$delay - $step}]
+      }
+    }
+    lassign [centre [sta::sta_to_db_inst $register]] x y
+    foreach cell $cells {
+      set cell_name ${tag}_port_delay_${count}_
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $cell_name -net_name $cell_name
+      set loads [list [get_full_name [get_pins -of_objects [get_cells $cell_name*] -filter "direction == input"]]]
+      incr count
+    }
+  }
+  puts "$tag: $count delay cells ahead of port registers, $late port registers late"
+  return $count
+}
+
+# OpenROAD's abstract of an SRAM has no antenna values, so check_antennas passes a long net into a
+# macro input while the kit's rule, read on the GDS with the macro's own gates, fails it. The
+# stricter antenna deck failed the seventh pass at 6 gates of transform bank 0, on address nets of
+# 220 to 260 um that hold buffers had split off their diodes. Each signal net into a macro input
+# whose pins span more than the reach (half-perimeter) and that has no diode gets an
+# sg13g2_antennanp beside the macro pin, which the round's legalising places and routing joins.
+proc diode_macro_inputs {tag reach} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {$master eq "NULL"} {
+    error "$tag: no sg13g2_antennanp in the library"
+  }
+  set limit [dbu $reach]
+  set seen [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set name [$net getName]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      set span [$net getTermBBox]
+      if {[$span dx] + [$span dy] < $limit} continue
+      set diodes 0
+      foreach other [$net getITerms] {
+        if {[string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} {
+          incr diodes
+        }
+      }
+      if {$diodes > 0} continue
+      # beside the pin, outside the macro edge that it sits on
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set gap [dbu 2.0]
+      if {abs($y - [$macro yMin]) <= abs($y - [$macro yMax])} {
+        set y [expr {[$macro yMin] - $gap - [dbu $::row_height]}]
+      } else {
+        set y [expr {[$macro yMax] + $gap}]
+      }
+      set diode [odb::dbInst_create $block $master ${tag}_macro_diode_$count]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+  puts "$tag: $count diodes beside macro inputs whose nets reach over $reach um"
   return $count
 }
