@@ -108,7 +108,16 @@ proc route_with_antennas {stage} {
 
 # Clock wires that detour round the macro rows leave registers on a slow edge even behind an
 # sg13g2_buf_16. Such a register gets an sg13g2_buf_8 of its own beside its clock pin.
-# Each leaf net driven by an sg13g2_buf_16 with a register clock pin over the limit gets an
+# The clock pins of the registers and of the synthesis clock gates. A gate's clock pin is no register
+# pin to sign-off's slew check, but its slew lengthens the enable's setup time: in the seventh pass
+# _50457_'s clock pin, 533 um from its tree buffer, had 0.93 ns at the slow corner, and its enable
+# missed setup by 0.084 ns.
+proc clock_sink_pins {} {
+  set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+  return [concat [all_registers -clock_pins] [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]]
+}
+
+# Each leaf net driven by an sg13g2_buf_16 with a register or clock gate clock pin over the limit gets an
 # sg13g2_buf_8 for each group of its register loads that lie within 50 um of one another, at the
 # group's centre, and not only one at the slow pin: in the seventh pass the last round gave one such
 # pin on clknet_4_7_0__23498_ a buffer, and the net, routed again round frame 4's neighbour, left
@@ -116,7 +125,7 @@ proc route_with_antennas {stage} {
 proc buffer_slow_clock_pins {limit} {
   set nets [dict create]
   set register_clocks [dict create]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_sink_pins] {
     dict set register_clocks [get_full_name $pin] 1
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew < $limit} continue
@@ -741,20 +750,37 @@ proc skew_clock_gates {tag margin limit} {
       set delay [expr {min($shortfall, $allow - $margin, $enable_hold - $margin, $limit - [dict get $given $gate], $room)}]
       puts [format "%s: pass %d, clock gate %s, %d sinks, enable shortfall %.3f ns, launch slack %.3f ns, enable hold slack %.3f ns, port skew room %.3f ns, delay %.3f ns" \
         $tag $pass $gate $sinks $shortfall $allow $enable_hold $room $delay]
+      # An sg13g2_buf_8 drives the gate's clock pin, and the delay cells go ahead of it: a delay
+      # cell's slow edge at the clock pin lengthens the enable's setup time. A chain from an
+      # earlier pass or round gets its new cells ahead of that buffer.
+      set clock_pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+      set chained [expr {[string match *_gate_skew_* [get_full_name $driver]] && [get_property $driver ref_name] eq "sg13g2_buf_8"}]
       set cells {}
+      if {!$chained && $delay >= [dict get $steps sg13g2_buf_8] * 0.75} {
+        lappend cells sg13g2_buf_8
+        set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
+      }
       foreach {cell step} $steps {
         while {$delay >= $step * 0.75} {
           lappend cells $cell
           set delay [expr {$delay - $step}]
         }
       }
-      set clock_pin [get_pins -of_objects [get_cells $gate] -filter "lib_pin_name == CLK"]
+      if {$chained} {
+        set loads [list [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]]
+      } else {
+        set loads [list [get_full_name $clock_pin]]
+      }
       lassign [centre [sta::sta_to_db_inst [get_cells $gate]]] x y
       foreach cell $cells {
         dict set given $gate [expr {[dict get $given $gate] + [dict get $steps $cell]}]
         set name ${tag}_gate_skew_${count}_
-        insert_buffer -buffer_cell $cell -load_pins [list [get_full_name $clock_pin]] -location [list $x $y] \
-          -buffer_name $name -net_name $name
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $name -net_name $name
+        # the first cell is the buffer at the clock pin, and the delay cells go ahead of it
+        if {$cell eq "sg13g2_buf_8"} {
+          set loads [list [get_full_name [get_pins -of_objects [get_cells $name*] -filter "direction == input"]]]
+        }
         incr count
         incr inserted
       }
