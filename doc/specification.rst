@@ -758,8 +758,17 @@ setup repair, a synthesis clock gate gets delay cells ahead of its clock pin.
 Each loan is no larger than the least setup slack, less the margin, of the
 paths that the delayed registers and macros launch; a gate's loan is also no
 larger than its enable's hold slack, less the margin, and at most 1 ns a
-round. The hold repair that follows in the same round covers the paths into
-the delayed registers. The branch gates at the root are not delayed.
+round. Each loan also keeps the delayed registers within the port skew
+limits of `clk` at the slow corner, less the same margin: 1.2 ns after the
+mean arrival of the registers that only `clk` reaches, since in shift every
+scan register is a port register, and 0.5 ns for the registers behind
+`tx_data` and `tx_strobe`. Those port registers are brought to the mean when
+the tree and the loans leave them earlier than 0.35 ns before it, by delay
+cells ahead of a buffer at each register's clock pin. The hold repair that
+follows in the same round covers the paths into the delayed registers. The
+branch gates at the root are not delayed. A delayed gate's clock pin is driven
+by a buffer, with the delay cells ahead of it, since a delay cell's slow edge
+at the gate lengthens the enable's setup time.
 
 Transmitter interface
 ~~~~~~~~~~~~~~~~~~~~~

@@ -47,7 +47,7 @@ set clock_pin_slew 0.16
 # Both modes mend them: the sixth pass ended on a functional round, and from the seventh pass a
 # shift round follows it, whose routing moves clock wires too.
 set clock_drivers {}
-foreach pin [clock_sink_pins] {
+foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew < $clock_pin_slew} continue
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]

@@ -108,16 +108,7 @@ proc route_with_antennas {stage} {
 
 # Clock wires that detour round the macro rows leave registers on a slow edge even behind an
 # sg13g2_buf_16. Such a register gets an sg13g2_buf_8 of its own beside its clock pin.
-# The clock pins of the registers and of the synthesis clock gates. A gate's clock pin is no register
-# pin to sign-off's slew check, but its slew lengthens the enable's setup time: in the seventh pass
-# _50457_'s clock pin, 533 um from its tree buffer, had 0.93 ns at the slow corner, and its enable
-# missed setup by 0.084 ns.
-proc clock_sink_pins {} {
-  set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-  return [concat [all_registers -clock_pins] [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]]
-}
-
-# Each leaf net driven by an sg13g2_buf_16 with a register or clock gate clock pin over the limit gets an
+# Each leaf net driven by an sg13g2_buf_16 with a register clock pin over the limit gets an
 # sg13g2_buf_8 for each group of its register loads that lie within 50 um of one another, at the
 # group's centre, and not only one at the slow pin: in the seventh pass the last round gave one such
 # pin on clknet_4_7_0__23498_ a buffer, and the net, routed again round frame 4's neighbour, left
@@ -125,7 +116,7 @@ proc clock_sink_pins {} {
 proc buffer_slow_clock_pins {limit} {
   set nets [dict create]
   set register_clocks [dict create]
-  foreach pin [clock_sink_pins] {
+  foreach pin [all_registers -clock_pins] {
     dict set register_clocks [get_full_name $pin] 1
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew < $limit} continue
