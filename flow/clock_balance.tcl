@@ -281,3 +281,110 @@ proc align_macro_round {lead} {
   balance_estimate
   return $inserted
 }
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The tree builder puts each macro's clock pins into the leaf clusters of the registers round it,
+# below the delay chain that the balancing puts at the region's buffer, so a macro can arrive no
+# earlier than its region's registers; at global route frames 0 to 3 came 0.75 to 1.21 ns after
+# their target of 0.4 ns before the registers within 150 um. Each macro clock net is cut from its
+# leaf buffer and hung, through an sg13g2_buf_16 beside the macro's pins, on the net that feeds the
+# region buffer above it, or on a tree net up to three levels higher where that net already has
+# the fanout limit; align_macro_clocks then delays it to its target. Leaf buffers left with no load
+# are removed.
+proc hoist_macro_clocks {fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set count 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![string match *CLK [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      dict lappend nets [$net getName] $iterm
+    }
+    dict for {name iterms} $nets {
+      set net [$block findNet $name]
+      set pins [join [lmap iterm $iterms {[$iterm getMTerm] getName}] ,]
+      set above $net
+      set driver [clock_driver $above]
+      while {$driver ne "" && ([string match clkbuf_* [$driver getName]] || [string match clock_fanout_* [$driver getName]])} {
+        set above [[clock_input $driver] getNet]
+        set driver [clock_driver $above]
+      }
+      if {$driver eq "" || ![string match *_region_* [$driver getName]]} {
+        puts "macro clock [$inst getName] $pins: no region buffer above, left on its leaf"
+        continue
+      }
+      # the net that feeds the region buffer, or a tree net further up where that one is full
+      set feed [[clock_input $driver] getNet]
+      for {set climb 0} {1} {incr climb} {
+        set loads 0
+        foreach iterm [$feed getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        set feed_driver [clock_driver $feed]
+        if {$loads < $fanout || $climb >= 3 || $feed_driver eq "" || ![string match clkbuf_* [$feed_driver getName]]} break
+        set feed [[clock_input $feed_driver] getNet]
+      }
+      if {$loads >= $fanout} {
+        puts "macro clock [$inst getName] $pins: [$feed getName] drives $loads pins already, left on its leaf"
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      }
+      set x [expr {$sum_x / [llength $iterms]}]
+      set y [expr {$sum_y / [llength $iterms]}]
+      set buffer [odb::dbInst_create $block $master clock_macro_$count]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set out [odb::dbNet_create $block clock_macro_$count]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $out
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      # leaf buffers left with no load
+      set removed 0
+      set idle $net
+      while {$idle ne "NULL"} {
+        set loaded 0
+        foreach iterm [$idle getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loaded
+          }
+        }
+        if {$loaded > 0} break
+        set idle_driver [clock_driver $idle]
+        if {$idle_driver eq "" || ![string match clkbuf_* [$idle_driver getName]]} break
+        set next [[clock_input $idle_driver] getNet]
+        odb::dbInst_destroy $idle_driver
+        odb::dbNet_destroy $idle
+        incr removed
+        set idle $next
+      }
+      puts "macro clock [$inst getName] $pins: hung on [$feed getName] above [$driver getName], $removed idle tree buffers removed"
+      incr count
+    }
+  }
+  puts "macro clocks: $count nets hung above their region buffers"
+  return $count
+}

@@ -218,8 +218,11 @@ mute_forwarded_outputs
 estimate_parasitics -placement
 report_clock_tree 7_cts_tree
 
-# delay chains at the group roots, then the macros' clock pins ahead of their registers
+# macro clock nets above their region buffers, delay chains at the group roots, then the macros'
+# clock pins ahead of their registers
 source $flow_dir/clock_balance.tcl
+hoist_macro_clocks 8
+estimate_parasitics -placement
 balance_clock_tree 5
 align_macro_clocks 0.4 3
 detailed_placement
