@@ -746,7 +746,11 @@ Each macro's clock pins (`A_CLK` and `A_BIST_CLK`, and `B_CLK` and
 `B_BIST_CLK` on the banks) share one net from the trunk of the macro's branch,
 so the BIST read is timed from the pin that launches it. The macro clock
 arrives 0.3 to 0.5 ns before the registers around the macro, which shortens
-the read path and eases the SRAM input hold. Registers with enables get clock
+the read path and eases the SRAM input hold. The tree takes each macro clock
+net from above the buffer of the region that the macro lies in, through a
+buffer beside the macro's pins, so that it does not pass the region's own
+balancing delay and leaf levels, and a delay chain at the pins brings it to
+0.4 ns before the registers within 150 um. Registers with enables get clock
 gates from synthesis, also `sg13g2_slgcp_1` with the test enable on `scan_en`.
 
 The offsets are set on placement and global-route estimates, and the routed

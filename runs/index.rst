@@ -281,3 +281,48 @@ folder.
      - 0 router
      - 865,589 (flow)
      - Seventh route
+   * - port-skew bounds, port registers found by timing paths; dry third round on the seventh pass's second-round database, no routing (build ecotest, dry3)
+     - the round's repairs, before legalising
+     - -0.035 before routing (flow)
+     - not read
+     - +0.100 after hold repair (flow)
+     - not run
+     - not run
+     - not read
+     - Eighth route
+   * - the same, port registers taken from the forwarded outputs' fan-in (dry3b)
+     - the round's repairs, before legalising
+     - -0.035 before routing (flow)
+     - not read
+     - +0.100 after hold repair (flow)
+     - not run
+     - not run
+     - not read
+     - Eighth route
+   * - the same, with the clock gates' clock pins in the slow clock-pin repair (dry3c)
+     - the round's repairs, before legalising
+     - -0.151 before routing (flow); `_50457_` enable shortfall 0.321 after the setup repair
+     - not read
+     - +0.100 after hold repair (flow)
+     - not run
+     - not run
+     - not read
+     - Eighth route
+   * - macro clock nets hung above their region buffers, without the climb past a full net (banks 2 and 3 stayed on their leaves); the eighth pass's placed database, 4 threads (build hoist)
+     - global route; then detailed route, extraction and a first repair round
+     - -0.800 at global route (flow; a clock gate's enable, no macro read path among the worst 20); first repair round before its repairs -2.618 (flow), 0 macro read endpoints under 0.15 ns
+     - -1.14 at global route (flow)
+     - -0.930 before the first round's repairs (flow)
+     - 0
+     - 0 router violations after the detailed route
+     - not read
+     - Eighth route
+   * - the same with the climb (commit 635d024), 4 threads (build hoist2)
+     - clock tree, global route
+     - -1.313 at global route (flow; the frame read gate's enable, recovery of envelope registers at -0.93; no macro read path among the worst 13)
+     - -9.77 (flow)
+     - -1.133 (flow)
+     - 0
+     - not run
+     - not read
+     - Eighth route
