@@ -323,7 +323,8 @@ proc report_violations {stage} {
 # names loses its wires and is routed again, up to three times; from the second time on, so do the
 # signal nets whose global-route guides come within 10 um a time of a violation, to give the router room. In the
 # seventh pass one reroute cleared the first three rounds' violations, and left the fourth round's
-# 7 Metal5 shorts to the supply straps above frame 4 and symbol 0 for sign-off.
+# 7 Metal5 shorts to the supply straps above frame 4 and symbol 0 for sign-off. The second time, a
+# net that has to cross a macro row also gets a buffer beside the row's end (detour_macro_crossings).
 proc reroute_violating_nets {stage} {
   set block [ord::get_db_block]
   set drc $::report_dir/${stage}_drc.rpt
@@ -384,6 +385,13 @@ proc reroute_violating_nets {stage} {
       puts "$stage: attempt $attempt, $near more nets within $grow um of a violation lose their wires"
     }
     global_route -start_incremental
+    if {$attempt == 2} {
+      set before [snapshot_cells]
+      if {[detour_macro_crossings $stage $nets] > 0} {
+        legalise_changed_cells $before
+        unroute_touched_nets $before
+      }
+    }
     dict for {name net} $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
@@ -988,5 +996,70 @@ proc diode_macro_inputs {tag reach} {
     }
   }
   puts "$tag: $count diodes beside macro inputs whose nets reach over $reach um"
+  return $count
+}
+
+# No vertical layer crosses an SRAM: the macros block Metal1 to Metal4, and Metal5 runs across
+# them with the supply straps 22.68 um apart. A net whose driver and load lie above and below a
+# macro, both within its width, leaves the router only wrong-way Metal5 over the straps when the
+# global route's guides cross the macro: in the eighth pass's first repair round net10280, from
+# max_length10281 below symbol 0 to wire10280 above it, kept 5 Metal5 shorts to a VSS strap through
+# three reroutes, the last two with up to 65 neighbouring nets routed again. Each such load of a
+# violating net gets an sg13g2_buf_8 beside the nearer end of the macro, 20 um out and at its
+# middle height, so that both parts of the net can go round the end.
+proc detour_macro_crossings {stage nets} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set box [$driver getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach load $loads {
+      set box [$load getBBox]
+      set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach macro $macros {
+        set across [expr {(min($dy, $ly) < [$macro yMin] && max($dy, $ly) > [$macro yMax])}]
+        set within [expr {min($dx, $lx) >= [$macro xMin] && max($dx, $lx) <= [$macro xMax]}]
+        if {!$across || !$within} continue
+        set middle [expr {($dx + $lx) / 2}]
+        if {$middle - [$macro xMin] < [$macro xMax] - $middle} {
+          set x [expr {max([$macro xMin] - [dbu 20.0], [$core xMin] + [dbu 5.0])}]
+        } else {
+          set x [expr {min([$macro xMax] + [dbu 20.0], [$core xMax] - [dbu 5.0])}]
+        }
+        set y [expr {([$macro yMin] + [$macro yMax]) / 2}]
+        set pin_name [[$load getInst] getName]/[[$load getMTerm] getName]
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} {
+          error "$stage: the load $pin_name of $name is not found in the timing graph"
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [get_full_name $pin]] \
+          -location [list [microns $x] [microns $y]] -buffer_name detour_${stage}_$count -net_name detour_${stage}_$count
+        puts [format "%s: %s crosses a macro from (%.1f, %.1f) to (%.1f, %.1f), buffer at (%.1f, %.1f)" \
+          $stage $pin_name [microns $dx] [microns $dy] [microns $lx] [microns $ly] [microns $x] [microns $y]]
+        incr count
+        break
+      }
+    }
+  }
+  puts "$stage: $count loads across a macro given a buffer beside its end"
   return $count
 }

@@ -116,6 +116,8 @@ registers. On the pass's placed database, at 4 threads:
   their leaves) read -0.800 ns at global route, routed with no router
   violation, and its first repair round found no macro read endpoint under
   the 0.15 ns margin on the extracted wires, where the pass's first round
-  found 40 with shortfalls up to 0.963 ns.
+  found 40 with shortfalls up to 0.963 ns. That round read -2.618 ns before
+  its repairs (endpoint not read) and was stopped in its detailed route, to
+  free the cores for the detour trial below.
 
 The change has not been through the repair rounds or sign-off.

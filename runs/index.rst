@@ -309,7 +309,7 @@ folder.
      - not read
      - Eighth route
    * - macro clock nets hung above their region buffers, without the climb past a full net (banks 2 and 3 stayed on their leaves); the eighth pass's placed database, 4 threads (build hoist)
-     - global route; then detailed route, extraction and a first repair round
+     - global route; then detailed route, extraction and a first repair round, stopped in that round's detailed route
      - -0.800 at global route (flow; a clock gate's enable, no macro read path among the worst 20); first repair round before its repairs -2.618 (flow), 0 macro read endpoints under 0.15 ns
      - -1.14 at global route (flow)
      - -0.930 before the first round's repairs (flow)
