@@ -89,6 +89,25 @@ The reroute loop was run with the router stubbed on the seventh pass's fourth
 round: it read the 28 violations of the report, 4 signal nets, and added 236
 nets within 20 um.
 
+During the pass
+---------------
+
+The pass's first repair round ended with 5 Metal5 shorts to a VSS strap on
+one net, `net10280`, from `max_length10281` below symbol 0 to `wire10280`
+above it, both within the macro's width: three reroutes, the last two with
+37 and 65 neighbouring nets routed again, left them. Commit 76ca969 adds a
+step to the reroute's second attempt: a load across a macro row gets an
+`sg13g2_buf_8` 20 um beyond the nearer end of the row, at its middle height.
+Run on a copy of the first round's database (build detour, 4 threads), it put
+the buffer at (1247.0, 779.9) um, legalised it with every other cell held in
+place, and one detailed route ended with no violation. (A first try of that
+run, with the fill cells left in, could not legalise with the other cells held
+and was stopped.) The clone was brought to 76ca969 while the pass's second
+round ran, so rounds 3 and 4 source the step; rounds 1 and 2 ran the repair
+code of 0d7857f. The clock tree change of 635d024, which that pull also
+brought, did not run: the tree was built before it. The second round's own
+detailed route had already cleared `net10280`.
+
 Clock tree change after the pass
 --------------------------------
 

@@ -326,3 +326,12 @@ folder.
      - not run
      - not read
      - Eighth route
+   * - a buffer beside symbol 0's east end for net10280, on the eighth pass's first-round database, 4 threads (build detour)
+     - the reroute's detour step: legalising, incremental global route, detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations after one detailed route (5 Metal5 shorts before)
+     - not read
+     - Eighth route
