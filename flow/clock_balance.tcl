@@ -134,6 +134,20 @@ proc insert_delay {root delay} {
       set delay [expr {$delay - $step}]
     }
   }
+  # A branch gate at the root takes its delay ahead of its clock pin, the buffer last, so that the
+  # gate's own clock comes as late as its registers allow: behind the gate, the chain left the
+  # enable of the frame read gate, launched from a leaf register at 7.09 ns against the gate's clock
+  # at 0.34 ns, at -1.313 ns at global route in a trial, and at -2.106 ns after the eighth pass's
+  # third repair round.
+  if {[lsearch -exact $::branch_gates [$root getName]] >= 0} {
+    set clock_pin [get_pins [$root getName]/CLK]
+    foreach cell [concat [lrange $cells 1 end] [lrange $cells 0 0]] {
+      incr ::balance_count
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $clock_pin] -load_pins [list $clock_pin] \
+        -location [list $x [expr {$y - $::row_height}]] -buffer_name clock_balance_$::balance_count -net_name clock_balance_$::balance_count
+    }
+    return [llength $cells]
+  }
   foreach cell $cells {
     set net [[clock_output $root] getNet]
     incr ::balance_count
