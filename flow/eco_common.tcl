@@ -801,6 +801,7 @@ set port_skew_shift 1.2
 set port_skew_func 0.5
 set port_skew_registers [dict create]
 set port_skew_mean 0.0
+set port_delay_count 0
 
 # The registers that only clk reaches, macros left out, each with its limit: the functional one for
 # the registers behind the forwarded outputs tx_data and tx_strobe, which sign-off counts as the
@@ -889,6 +890,7 @@ proc balance_port_registers {tag margin} {
   port_skew_measure
   set count 0
   set late 0
+  set given {}
   dict for {name entry} $::port_skew_registers {
     lassign $entry pin limit
     if {$limit != $::port_skew_func} continue
@@ -911,37 +913,62 @@ proc balance_port_registers {tag margin} {
     set delay [expr {min(-$offset, $allow - $margin)}]
     puts [format "%s: port register %s at %.3f ns, mean %.3f ns, launch slack %.3f ns, delay %.3f ns" \
       $tag $name $arrival $::port_skew_mean $allow $delay]
-    # the first cell of a chain that an earlier round put in
-    set head ""
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    while {[string match *_port_delay_* [get_full_name $driver]]} {
-      set head $driver
-      set input [get_pins -of_objects $driver -filter "direction == input"]
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
-    }
-    if {$head ne ""} {
-      set loads [list [get_full_name [get_pins -of_objects $head -filter "direction == input"]]]
-      set cells {}
-    } else {
-      set loads [list $name]
-      set cells {sg13g2_buf_8}
-      set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
-    }
-    foreach {cell step} $steps {
-      while {$delay >= $step * 0.75} {
-        lappend cells $cell
-        set delay [expr {$delay - $step}]
-      }
-    }
-    lassign [centre [sta::sta_to_db_inst $register]] x y
-    foreach cell $cells {
-      set cell_name ${tag}_port_delay_${count}_
-      insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $cell_name -net_name $cell_name
-      set loads [list [get_full_name [get_pins -of_objects [get_cells $cell_name*] -filter "direction == input"]]]
-      incr count
+    if {$delay <= 0} continue
+    incr count [delay_register_clock $tag $pin $delay $steps]
+    lappend given $delay
+  }
+  # The transmitter's outputs are timed against the forwarded clock tx_clk, whose register is no
+  # port register to sign-off but launches the clock that the data are checked against: in the
+  # eighth pass the data registers came 0.6 ns later and the forwarded clock did not, and
+  # output setup missed by 0.102 ns at tx_data[11]. The tx_clk register takes the mean of the
+  # delays given to the port registers, in the same way.
+  if {[llength $given] > 0} {
+    set delay [mean $given]
+    foreach cell [get_fanin -to [get_ports tx_clk] -flat -only_cells -startpoints_only] {
+      set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+      if {[llength $pin] != 1} continue
+      incr count [delay_register_clock $tag $pin $delay $steps]
+      puts [format "%s: forwarded clock register %s delayed by %.3f ns" $tag [get_full_name $pin] $delay]
     }
   }
   puts "$tag: $count delay cells ahead of port registers, $late port registers late"
+  return $count
+}
+
+# A delay chain of its own ahead of a register's clock pin, an sg13g2_buf_8 at the pin and delay
+# cells ahead of it, or new delay cells ahead of the chain that an earlier round put there.
+proc delay_register_clock {tag pin delay steps} {
+  set register [get_cells -of_objects $pin]
+  set head ""
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  while {[string match *_port_delay_* [get_full_name $driver]]} {
+    set head $driver
+    set input [get_pins -of_objects $driver -filter "direction == input"]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+  }
+  if {$head ne ""} {
+    set loads [list [get_full_name [get_pins -of_objects $head -filter "direction == input"]]]
+    set cells {}
+  } else {
+    set loads [list [get_full_name $pin]]
+    set cells {sg13g2_buf_8}
+    set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
+  }
+  foreach {cell step} $steps {
+    while {$delay >= $step * 0.75} {
+      lappend cells $cell
+      set delay [expr {$delay - $step}]
+    }
+  }
+  lassign [centre [sta::sta_to_db_inst $register]] x y
+  set count 0
+  foreach cell $cells {
+    set cell_name ${tag}_port_delay_${::port_delay_count}_
+    incr ::port_delay_count
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name $cell_name -net_name $cell_name
+    set loads [list [get_full_name [get_pins -of_objects [get_cells $cell_name*] -filter "direction == input"]]]
+    incr count
+  }
   return $count
 }
 
