@@ -108,8 +108,18 @@ proc clock_region {x y} {
   return $slab[expr {$x < $::middle ? "w" : "e"}]
 }
 
+# The synthesis clock gates' nets are divided the same way: in the eighth pass _50460_, above
+# symbol 0, drove registers below it through one leaf net round the macro, and its
+# u_frame_buffer.word_q registers clocked 1.94 ns after the shift mean against sign-off's port
+# skew limit of 1.2 ns. Their region buffers are named as split buffers, so that the balancing
+# takes each region as a group of its own under the gate.
+set gate_nets {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_1"] -filter "lib_pin_name == GCLK"] {
+  if {[lsearch -exact $branch_gates [get_full_name [get_cells -of_objects $pin]]] >= 0} continue
+  lappend gate_nets [get_full_name [get_nets -of_objects $pin]]
+}
 set region_nets {}
-foreach net_name $split_nets {
+foreach net_name [concat $split_nets $gate_nets] {
   set net [get_nets $net_name]
   set loads [get_pins -of_objects $net -filter "direction == input"]
   if {[get_property [get_cells -of_objects [lindex $loads 0]] ref_name] eq "sg13g2_slgcp_1"} continue
@@ -128,7 +138,11 @@ foreach net_name $split_nets {
       set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $region_loads($region)]
-    set name [string trimright $net_name _]_region_${region}_
+    if {[lsearch -exact $gate_nets $net_name] >= 0} {
+      set name clock_split_gate_[string trim $net_name _]_region_${region}_
+    } else {
+      set name [string trimright $net_name _]_region_${region}_
+    }
     insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $region_loads($region) \
       -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name $name -net_name $name
     lappend region_nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $name*] -filter "direction == output"]]]
