@@ -108,6 +108,164 @@ code of 0d7857f. The clock tree change of 635d024, which that pull also
 brought, did not run: the tree was built before it. The second round's own
 detailed route had already cleared `net10280`.
 
+Results
+-------
+
+The stages ran through without a restart. Global route ended at -1.229 ns
+(tns -5.48) at the slow corner (seventh pass -2.764 ns), but its balancing had
+raised the mean clock insertion from 4.74 ns to 7.26 ns: the first round's
+target was 5.605 ns, and its second round found one group at 8.308 ns and
+brought the rest towards it. The four repair rounds read, before their
+repairs (flow figures, both corners in one session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Mode
+     - Setup (ns)
+     - Hold (ns)
+     - Slew and capacitance pins
+     - Cells new or changed
+     - Routing
+   * - 1
+     - func
+     - -1.220
+     - -1.563
+     - 203
+     - 2,396 (155 clock-pin buffers for 345 pins, 25 read-register delay cells, 27 port-register delay cells, 1,709 hold buffers, 281 macro-input diodes)
+     - 5 Metal5 shorts left on `net10280` after three reroutes
+   * - 2
+     - shift
+     - +3.954
+     - -5.359
+     - 212
+     - 648 (18 delay cells on the clock muxes' test inputs, 30 macro output buffers, 510 hold buffers, 4 diodes)
+     - 0 violations
+   * - 3
+     - func
+     - -3.160
+     - -0.063
+     - 46
+     - 55 (2 read-register delay cells, 22 hold buffers)
+     - 0 violations
+   * - 4
+     - shift
+     - +3.784
+     - -0.647
+     - 44
+     - 33 (1 macro output buffer, 23 hold buffers)
+     - 0 violations
+
+The first round's read-register delays stayed inside the port-skew room (the
+largest, 0.963 ns, against a room of 1.012 ns), and its gate delay gave
+`_50354_` 1.0 ns and then stopped at its limit of 1 ns a round. The second round's
+legalising could not place `hold12763` with every other cell held and let
+every cell move; it moved cells by 338 um in all, 122 um at most. The third
+round's setup repair left the frame read gate's enable at -2.106 ns (from
+-3.160): the branch gates are not delayed, and their enables are launched
+from leaf registers about 7 ns after the root. The final database has 47,759
+cells at 60.5% utilization.
+
+Sign-off
+--------
+
+The pass's sign-off run (build/flow/signoff of the clone, with `--record`)
+ended::
+
+    SIGNOFF FAIL carillon_exc (not signed off): 25 passed; failed: routing,
+    lvs, slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote runs/signoff.csv. Routing and LVS failed only on the routing `tool:`
+row and on pending rows under which nothing failed any more; clocks also
+failed on the stale clock-pin slew row. Power was 71.74 mW and IR drop 0.239%
+(VDD) and 0.246% (VSS). Figures from the sign-off run and the project checks
+of the same `make signoff`, which ran through its hand-off views and analyses:
+
+.. list-table:: Sign-off, seventh and eighth pass
+   :header-rows: 1
+
+   * - Item
+     - Seventh pass
+     - Eighth pass
+   * - setup, slow, func and bist
+     - -0.084 ns, 3 endpoints
+     - -2.005 ns, 5 of 13,252 endpoints: the four branch gates' enables (frame read -2.005, transform -1.119, BIST -0.790, output -0.698 ns) and frame 3's `read_data[62]` (-0.258 ns)
+   * - output setup, slow, func and bist
+     - met
+     - -0.102 ns at `tx_data[11]`, 6 of 20 endpoints
+   * - setup, typical and fast
+     - met (+0.497, +0.595)
+     - met (+0.723, +1.921)
+   * - hold, every mode and corner
+     - met, worst +0.083 ns (fast)
+     - met, worst +0.092 ns (fast); shift slow +0.116 ns
+   * - recovery, pulse width
+     - met
+     - met (recovery +0.300 ns slow)
+   * - clock-pin slew, typical
+     - 292.84 ps, 3 pins
+     - met, 121.98 ps
+   * - port skew
+     - shift 2.01 ns slow; func 0.54, bist 0.52 ns
+     - shift 1.937 ns slow, 1.553 typ, 1.267 fast against 1.2 ns (42 of 5,811 at slow, worst `u_frame_buffer.word_q[10]`); func and bist met (0.233 and 0.254 ns slow)
+   * - slew and capacitance, antenna (sign-off)
+     - met; 0 nets
+     - met; 0 nets
+   * - routing
+     - 7 Metal5 shorts; top layer (tool row)
+     - 0 router violations; top layer (tool row)
+   * - LVS
+     - 23 of 24 (one short)
+     - every item passes; fails only on the stale pending row
+   * - DRC
+     - pass
+     - pass (591 rules and density)
+   * - stricter antenna deck (`make antenna-strict`)
+     - 24 markers at 6 gate locations beside bank 0
+     - pass, 0 markers
+   * - equiv, bench, coverage, gatesim, rtl, mutants, power, ir, grid, macros, crossings, structure, placement, sdc, constraints, exceptions
+     - pass
+     - pass (mutants 27 of 30 and 18 of 20)
+   * - standby power (`make gate-standby`)
+     - 10.52%
+     - 10.70% (4.670 of 43.634 mW; clock 3.463 mW), pass
+   * - scan shift, BIST on the final netlist, four-state
+     - pass
+     - pass (4 chains, 5,811 flops; BIST done after 5,755 cycles)
+   * - layout checks
+     - utilization 60.9%, spares 127.6 um, decap 83.2%
+     - utilization 60.5%, spares 127.6 um, decap 84.8%, TopMetal2 spacing and routing layers pass
+   * - hand-off views, analyses
+     - not read when recorded
+     - 27 views; peak activity, IR drop at 1.25 times the power and standby share pass
+
+Causes
+------
+
+Setup
+  The four branch gates sit at the root and are clocked at about 0.34 ns;
+  their enables come from leaf registers clocked about 7 ns later, after the
+  trunk's balancing chains, so each enable path has about 1 ns. The
+  balancing at global route raised the insertion by 2.5 ns (one group chased
+  to 8.31 ns), which took that much from those paths. Commit a3d0cd8 puts a
+  branch gate's balancing delay ahead of its clock pin; with it, the trial
+  builds put no branch gate among the worst paths at global route.
+
+Output setup
+  The tx_data registers were delayed to clk's mean and the tx_clk register,
+  which launches the forwarded clock, was not. Commit 9e0c06a gives it the
+  mean of their delays.
+
+Port skew in shift
+  The registers over the limit are not delayed by the repair rounds: the
+  worst, `word_q[10]`, sits below symbol 0 behind `_50460_` above it, and its
+  leaf net from `clkbuf_4_1_0__23498_` crosses the macro round its end to a
+  clock-pin buffer beside the registers. The synthesis gates' nets were not
+  divided by region; commit a41df59 divides them (build gatesplit: 61
+  register clock pins on 36 nets driven across a macro row's midline at
+  global route, against 737 on 219 in this pass).
+
 Clock tree change after the pass
 --------------------------------
 
@@ -139,4 +297,12 @@ registers. On the pass's placed database, at 4 threads:
   its repairs (endpoint not read) and was stopped in its detailed route, to
   free the cores for the detour trial below.
 
-The change has not been through the repair rounds or sign-off.
+* with the branch-gate change as well (build branch, commit a3d0cd8): -0.185
+  ns after the tree, -1.640 ns (tns -12.98) at global route on frame 2's read
+  paths, no branch gate among the worst 20;
+* with the synthesis gates' nets divided by region as well (build gatesplit,
+  commit a41df59): 243 balancing groups, -0.569 ns (tns -1.54) at global
+  route, on frame 2's read paths, no clock-gate enable under -0.12 ns, mean
+  insertion 6.55 ns.
+
+None of these changes has been through the repair rounds or sign-off.

@@ -335,3 +335,30 @@ folder.
      - 0 router violations after one detailed route (5 Metal5 shorts before)
      - not read
      - Eighth route
+   * - eighth pass: port-skew bounds, grouped clock-pin buffers, reroute loop, macro-input diodes; fresh clone at cc0951f, brought to 76ca969 during its second repair round
+     - GDS and sign-off
+     - -2.005 (sign-off, slow; 5 endpoints, the four branch gates' enables and one read path); output setup -0.102
+     - -4.87 (sign-off, slow, func)
+     - met in every mode and corner, worst +0.092 fast (sign-off)
+     - 0
+     - 0 router; DRC and LVS pass
+     - 850,480 (flow)
+     - Eighth route
+   * - balancing delay ahead of the branch gates, with the macro clock change; the eighth pass's placed database, 4 threads (build branch, commit a3d0cd8)
+     - clock tree, global route
+     - -1.640 at global route (flow; frame 2's read paths, no branch gate among the worst 20); -0.185 after the tree
+     - -12.98 (flow)
+     - -1.367 (flow)
+     - 0
+     - not run
+     - not read
+     - Eighth route
+   * - synthesis gates' nets divided by region as well (build gatesplit, commit a41df59)
+     - clock tree, global route
+     - -0.569 at global route (flow; frame 2's read paths, no gate enable under -0.12)
+     - -1.54 (flow)
+     - -0.658 (flow)
+     - 0
+     - not run
+     - not read
+     - Eighth route

@@ -18,34 +18,46 @@ signoff` from a clean checkout builds everything and runs the full sign-off in
 all three modes and corners, the project's own checks, the hand-off views and
 the analyses.
 
-The latest pass is the seventh (runs/seventh_route.rst): `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit bf87ef1 with an empty build
-folder, at the Makefile's 8 threads, with no restart. Its repair rounds put
-delay on the SRAM read registers' clocks and on late clock-gate enables, and
-end on a shift round. Its sign-off run ended SIGNOFF FAIL with 23 checks
-passed (failed: routing, antenna, lvs, slack, clocks, electrical) and wrote
-runs/signoff.csv. Hold, the sign-off antenna check, slew and capacitance,
-fanout, recovery, pulse width and DRC were met (antenna and electrical failed
-only on pending rows under which nothing failed any more); setup at the slow
-corner was -0.084 ns at 3 endpoints (sixth pass -0.562 ns at 214), and it
-newly failed port skew (shift 2.01 ns against 1.2) and routing and LVS on 7
-shorts to the Metal5 straps left by its last round. Its stricter antenna
-deck, hand-off views and analyses had not finished when it was recorded.
+The latest pass is the eighth (runs/eighth_route.rst): `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder, at the
+Makefile's 8 threads, with no restart. It started at commit cc0951f and was
+brought to 76ca969 during its second repair round, which changed only the
+repair code that rounds 3 and 4 read (the clock-tree change that the same pull
+brought came after its tree was built). Its repair rounds bound every clock
+delay by the port skew limits, bring the tx_data registers to clk's mean,
+give slow clock pins grouped buffers, route violating nets again until clean
+and put diodes beside long macro inputs. Its sign-off run ended SIGNOFF FAIL
+with 25 checks passed (failed: routing, lvs, slack, clocks) and wrote
+runs/signoff.csv. Routing and LVS failed only on the routing `tool:` row and
+on pending rows under which nothing failed any more: the seventh pass's
+Metal5 shorts are gone, LVS and DRC pass, and the stricter antenna deck passes
+with no marker. Hold, clock-pin slew, slew and capacitance, recovery, the
+functional port skew and every project check passed. Setup at the slow corner
+was -2.005 ns at 5 endpoints (the four branch gates' enables, after the
+pass's balancing at global route raised the insertion to 7.26 ns, and one read
+path), output setup -0.102 ns at tx_data[11], and shift port skew 1.937 ns
+against 1.2.
+
+Three clock-tree changes and one repair change came after the pass and have
+been judged only at global route on its placed database (runs/eighth_route.rst,
+section Clock tree change after the pass): each macro clock net fed from above
+its region buffer (635d024), a branch gate's balancing delay ahead of its clock
+pin (a3d0cd8), the synthesis gates' nets divided by region (a41df59), and the
+tx_clk register delayed with the tx_data registers (9e0c06a). With the three
+tree changes, global route read -0.569 ns against the pass's -1.229 ns. No
+pass has yet run them through the repair rounds and sign-off.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed, and 25
 under the release bars. The hand-off notes and the metal-only ECO document
-describe release 1.0's database. Between 91d6e49 and bf87ef1 the flow
-changed only in the repair rounds on the extracted routed database
+describe release 1.0's database. Since 91d6e49 the flow has changed only in
+the clock tree (flow/cts.tcl, flow/clock_balance.tcl) and in the repair rounds
 (flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk); no RTL,
-constraint or bench file changed, and commits after bf87ef1 change only the
-records, documents and `signoff/pending`.
+constraint or bench file changed.
 
-Open after the seventh pass, each sign-off item a row of `signoff/pending`
-with its cause: setup at the slow corner (-0.084 ns: two clock-gate enables
-and a scan-data pin), clock-pin slew (292.84 ps at 3 pins), port skew (shift
-2.01 ns, func 0.54 ns), the Metal5 supply shorts (routing and LVS), and the
-routing `tool:` row.
+Open after the eighth pass, each sign-off item a row of `signoff/pending`
+with its cause: setup at the slow corner (-2.005 ns), output setup (-0.102
+ns), shift port skew (1.937 ns), and the routing `tool:` row.
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -58,29 +70,29 @@ macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
 
-Figures below come from the seventh pass (commit bf87ef1) where the column
-names it, and otherwise from the release run (sixth pass, commit 91d6e49), at
+Figures below come from the eighth pass where the column names it, and
+otherwise from the release run (sixth pass, commit 91d6e49), at
 the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless
 named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | seventh pass, sign-off: -0.084 ns, 3 of 13,255 endpoints (two clock-gate enables, one scan-data pin); met at typical (+0.497) and fast (+0.595); recovery and pulse width met | runs/seventh_route.rst |
-| hold, every corner and mode | >= 0 with 50 ps uncertainty | seventh pass, sign-off: met in every mode and corner, worst +0.083 ns at fast | runs/seventh_route.rst |
-| clock-pin slew | at most 150 ps at typical | seventh pass: 292.84 ps, 3 of 5,966 pins over | runs/seventh_route.rst |
-| port skew | within the port budgets | seventh pass: fails, shift 2.01 ns slow against 1.2 ns (28 scan registers), func 0.54 ns against 0.5 ns; the sixth pass met every mode (shift 1.05 ns) | runs/seventh_route.rst |
-| clock insertion | reported per corner | mean 5.67 ns slow, 3.59 ns typical, 2.44 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt of the sixth pass |
-| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | final, slow: banks 0.37 and 0.50 ns (banks 0 and 1), -0.13 and 0.10 ns (banks 2 and 3); frames -0.79 to -0.08 ns; symbol buffers 0.73 and 0.39 ns | build/flow/reports/final_clock_slow.rpt of the sixth pass |
-| utilization | 52% at RTL freeze | seventh pass: 60.9% final | runs/seventh_route.rst |
+| setup, slow corner | WNS >= 0 on the routed layout | eighth pass, sign-off: -2.005 ns, 5 of 13,252 endpoints (the four branch gates' enables, frame 3's read_data[62]); output setup -0.102 ns at tx_data[11]; met at typical (+0.723) and fast (+1.921); recovery and pulse width met. Seventh pass -0.084 ns | runs/eighth_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | eighth pass, sign-off: met in every mode and corner, worst +0.092 ns at fast | runs/eighth_route.rst |
+| clock-pin slew | at most 150 ps at typical | eighth pass: met, 121.98 ps | runs/eighth_route.rst |
+| port skew | within the port budgets | eighth pass: shift fails, 1.937 ns slow against 1.2 ns (42 scan registers); func and bist met (0.233 and 0.254 ns slow against 0.5); the sixth pass met every mode (shift 1.05 ns) | runs/eighth_route.rst |
+| clock insertion | reported per corner | eighth pass: mean 7.21 ns slow, 4.56 ns typical, 3.11 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt of the eighth pass |
+| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | eighth pass, final, slow: frames -0.74 to -0.08 ns, symbol buffers 0.87 and 0.59 ns, banks 0.49, 0.60, -0.11 and 0.25 ns; after it, commit 635d024 put all 11 macros at 0.32 to 0.48 ns after the tree on the same placement (not yet through a pass) | build/flow/reports/final_clock_slow.rpt of the eighth pass, runs/eighth_route.rst |
+| utilization | 52% at RTL freeze | eighth pass: 60.5% final | runs/eighth_route.rst |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, sixth pass |
-| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 46,883 final | runs/sixth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | seventh pass: 0.254% (3.04 mV) at 71.44 mW; at 1.25 times the sixth pass's power see doc/analyses.rst | sign-off, seventh pass |
-| standby power | standard cells at most 15% of full load | seventh pass: 10.52% (4.561 of 43.354 mW; clock 3.353 mW), pass | `make gate-standby`, seventh pass |
-| spare cells | a group within 150 um of every site | seventh pass: 127.6 um, 136 groups | `make layout-checks`, seventh pass |
-| decap | at least half of the filler area | seventh pass: 83.2% | `make layout-checks`, seventh pass |
-| final GDS | no antenna, density, DRC or LVS error | seventh pass: sign-off antenna 0 nets; DRC passes; LVS 23 of 24 and routing fail on 7 shorts to the Metal5 straps; the stricter antenna deck not read. Sixth pass: DRC and LVS pass, antenna 1 net, stricter deck 2 gate locations beside transform bank 0 | runs/seventh_route.rst, runs/sixth_route.rst |
-| scan shift, BIST on the final netlist | every chain and every macro | seventh pass: 4 chains pass, 11 macros pass | `make gate-scan`, `make gate-bist`, seventh pass |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20, pass | sign-off, sixth pass |
+| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 47,759 final in the eighth pass | runs/eighth_route.rst |
+| static IR drop | at most 1.6% per rail at the workload's power | eighth pass: 0.239% VDD, 0.246% VSS (2.95 mV) at 71.74 mW; at 1.25 times the power `make analyses` passes (doc/analyses.rst) | sign-off, eighth pass |
+| standby power | standard cells at most 15% of full load | eighth pass: 10.70% (4.670 of 43.634 mW; clock 3.463 mW), pass | `make gate-standby`, eighth pass |
+| spare cells | a group within 150 um of every site | eighth pass: 127.6 um, 136 groups | `make layout-checks`, eighth pass |
+| decap | at least half of the filler area | eighth pass: 84.8% | `make layout-checks`, eighth pass |
+| final GDS | no antenna, density, DRC or LVS error | eighth pass: sign-off antenna 0 nets; DRC and LVS pass; 0 router violations; the stricter antenna deck 0 markers. Seventh pass: 7 Metal5 shorts, stricter deck 24 markers at 6 gates | runs/eighth_route.rst |
+| scan shift, BIST on the final netlist | every chain and every macro | eighth pass: 4 chains (5,811 flops) pass, 11 macros pass | `make gate-scan`, `make gate-bist`, eighth pass |
+| mutants | 26 of 30 and 14 of 20 | eighth pass: 27 of 30 and 18 of 20, pass | sign-off, eighth pass |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off, sixth pass |
 
 Where `signoff` cannot judge an item, a project check stands in. The routing
@@ -116,7 +128,7 @@ NumPy and the IHP SG13G2 PDK (`$PDK_ROOT`, with the flow platform under
 | `make ci` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off run and the floorplan check, ending with a count of passed and failed steps |
 | `make synth` | synthesis into build/flow/synth |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
-| `make gds` | clock tree with balancing, global route with repair, detailed route, the repair rounds on the extracted routed database (functional and shift constraints in turn, until neither finds work, at most `ECO_ROUNDS` = 4, so that the last is a shift round; the functional rounds give the SRAM read registers and late clock-gate enables delay cells on their clocks, within their launch slack), finish with a clock report per corner, and the GDS with seal ring and fill |
+| `make gds` | clock tree with balancing (each macro clock net fed from above its region buffer, the branch gates' delay ahead of their clock pins, the trunk's and the synthesis gates' nets divided by region), global route with repair, detailed route, the repair rounds on the extracted routed database (functional and shift constraints in turn, until neither finds work, at most `ECO_ROUNDS` = 4, so that the last is a shift round; the functional rounds give the SRAM read registers and late clock-gate enables delay cells on their clocks, within their launch slack and the port skew limits, and bring the tx port registers and the tx_clk register to clk's mean; violating nets are routed again up to three times, and long macro inputs get diodes), finish with a clock report per corner, and the GDS with seal ring and fill |
 | `make signoff` | the full sign-off run in all modes and corners on the GDS, in build/flow/signoff, then the project checks, the hand-off views and the analyses (`make project-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make project-checks` | layout checks, gate-level scan shift, BIST and standby power on the final netlist, the four-state simulation, the fill script's bad-input test, and the stricter antenna deck on the final GDS (`make antenna-strict`, about 30 minutes) |
 | `make handoff` | the hand-off views and tables from the final database and the sign-off run (doc/handoff.rst), in build/flow/handoff; `make handoff-test` feeds each script a broken input |
