@@ -724,6 +724,15 @@ macro clocks) stay on the ungated trunk, because they work in standby. The
 spare-cell flops hang on the transform branch, so that they are timed with the
 design and stop in standby.
 
+The tree divides the registers of the trunk, of each branch and of each
+synthesis clock gate by region (between the macro rows' midlines, west and
+east of the die's centre line), and each region gets a buffer of its own, so
+that no leaf net crosses a macro row. The branches are balanced to the trunk
+by delay cells ahead of each branch gate's clock pin: the registers behind the
+gate see the same delay as with the cells behind it, and the gate's enable,
+which leaf registers launch, has the time that the delay puts between the
+root and the gate.
+
 The frame read branch clocks the read side of the frame buffer: the mapper's
 read address, the copy of the output unit's request and the read pipeline
 from the macro read-data registers to the output register. No read is made in
