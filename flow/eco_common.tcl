@@ -649,12 +649,7 @@ proc skew_macro_captures {tag margin} {
         set cells {sg13g2_buf_8}
         set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
       }
-      foreach {cell step} $steps {
-        while {$delay >= $step * 0.75} {
-          lappend cells $cell
-          set delay [expr {$delay - $step}]
-        }
-      }
+      set cells [concat $cells [delay_steps $delay $steps]]
       if {[llength $cells] == 0} continue
       set last ""
       foreach cell $cells {
@@ -760,12 +755,7 @@ proc skew_clock_gates {tag margin limit} {
         lappend cells sg13g2_buf_8
         set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
       }
-      foreach {cell step} $steps {
-        while {$delay >= $step * 0.75} {
-          lappend cells $cell
-          set delay [expr {$delay - $step}]
-        }
-      }
+      set cells [concat $cells [delay_steps $delay $steps]]
       if {$chained} {
         set loads [list [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]]
       } else {
@@ -788,6 +778,19 @@ proc skew_clock_gates {tag margin limit} {
     if {$inserted == 0} break
   }
   return $count
+}
+
+# The delay cells for a delay, largest first: a step is taken while the delay left is at least three
+# quarters of it.
+proc delay_steps {delay steps} {
+  set cells {}
+  foreach {cell step} $steps {
+    while {$delay >= $step * 0.75} {
+      lappend cells $cell
+      set delay [expr {$delay - $step}]
+    }
+  }
+  return $cells
 }
 
 # Sign-off holds each register on a port path within a limit of its clock's mean arrival at the
@@ -954,12 +957,7 @@ proc delay_register_clock {tag pin delay steps} {
     set cells {sg13g2_buf_8}
     set delay [expr {$delay - [dict get $steps sg13g2_buf_8]}]
   }
-  foreach {cell step} $steps {
-    while {$delay >= $step * 0.75} {
-      lappend cells $cell
-      set delay [expr {$delay - $step}]
-    }
-  }
+  set cells [concat $cells [delay_steps $delay $steps]]
   lassign [centre [sta::sta_to_db_inst $register]] x y
   set count 0
   foreach cell $cells {
