@@ -84,6 +84,11 @@ legalising or routing (build ecotest):
   to -0.151 ns, so the gates' pins were left out again. That enable's path
   carries four hold delay cells (3.9 ns) that the hold repair put on shared
   fan-out; the clock-pin slew does not change them.
+* dry3d and dry3e, after the pass: with commit 9e0c06a the tx_clk register took
+  0.583 ns with the 12 data registers (0.578 to 0.588 ns), 26 cells in all; after
+  the delay chains' cell choice became one procedure (commit 5d57ef1) the round
+  gave the same 131 read-register cells and 26 port-register cells and ended
+  at -0.035 ns before routing.
 
 The reroute loop was run with the router stubbed on the seventh pass's fourth
 round: it read the 28 violations of the report, 4 signal nets, and added 236
