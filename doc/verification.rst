@@ -329,7 +329,7 @@ The following survivors remain misses:
   also reads in cycles that request no lane data, and that data is never
   used, so only the macro pins and the power change. The bank port check
   catches it, but the sign-off runs stay at the pins of the die.
-* `rtl/envelope.sv:306`, `stage_valid[5]` stuck at 1 in the done term of the
+* `rtl/envelope.sv:348` (line 306 in the fourth pass's RTL), `stage_valid[5]` stuck at 1 in the done term of the
   copy-out. A copy with the mutation passes `workload` and `frames`, which
   compare the output of every loop they run. An early done could only show as
   an earlier fall of `LOOP_RUNNING`, whose cycle the specification leaves
