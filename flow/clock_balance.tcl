@@ -368,7 +368,10 @@ proc hoist_macro_clocks {fanout} {
       set buffer [odb::dbInst_create $block $master clock_macro_$count]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set out [odb::dbNet_create $block clock_macro_$count]
+      # The net's name differs from the buffer's: a SPEF node of a net named like an instance
+      # (clock_macro_13:10) reads as that instance's pin, and the reader dropped the node's
+      # resistance and capacitance (2,578 STA-1652 warnings in the ninth pass).
+      set out [odb::dbNet_create $block clock_macro_net_$count]
       $out setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm X] connect $out
