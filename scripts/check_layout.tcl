@@ -5,7 +5,7 @@ set odb [env_or CHECK_ODB $build_dir/final.odb]
 set spef [env_or CHECK_SPEF [file rootname $odb].spef]
 set sdc_dir [env_or CHECK_SDC_DIR $project_dir/constraints]
 set modes {func shift bist}
-set known_checks {utilization spares decap-share tm2-spacing clock-transition}
+set known_checks {utilization spares decap-share tm2-spacing net-names clock-transition}
 set selected [env_or LAYOUT_CHECKS $known_checks]
 foreach name $selected {
   if {$name ni $known_checks} {
@@ -150,6 +150,16 @@ switch -- $break_kind {
       }
     }
   }
+  net-name {
+    # the first signal net with a driving cell takes that cell's name
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getFirstOutput] eq "NULL"} continue
+      set driver [[$net getFirstOutput] getInst]
+      puts "renamed net [$net getName] to [$driver getName]"
+      $net rename [$driver getName]
+      break
+    }
+  }
   default {
     puts "unknown LAYOUT_BREAK $break_kind"
     exit 1
@@ -173,6 +183,25 @@ if {"spares" in $selected} {
   lassign [spare_reach $block $spare_reach] count worst worst_site
   verdict spares [pass_or_fail [expr {$count > 0 && $worst <= $spare_reach}]] \
     [spare_reach_text $count $worst $worst_site $spare_reach]
+}
+
+# A net named like an instance: in a SPEF, the net's node name:index then reads as that instance's
+# pin, and a reader drops the node's resistance and capacitance (the ninth pass's macro clock nets,
+# 2,578 STA-1652 warnings).
+if {"net-names" in $selected} {
+  set instances [dict create]
+  foreach inst [$block getInsts] {
+    dict set instances [$inst getName] 1
+  }
+  set shared {}
+  foreach net [$block getNets] {
+    if {[dict exists $instances [$net getName]]} {
+      lappend shared [$net getName]
+    }
+  }
+  verdict net-names [pass_or_fail [expr {[llength $shared] == 0 && [dict size $instances] > 0}]] \
+    [format "%d of %d nets share their name with an instance%s" [llength $shared] [llength [$block getNets]] \
+      [expr {[llength $shared] > 0 ? " ([join [lrange $shared 0 4] {, }])" : ""}]]
 }
 
 # decap share of the filler area

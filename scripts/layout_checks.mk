@@ -22,7 +22,7 @@ expect_fail = if $3 > $(LAYOUT_CHECK_DIR)/$1.txt 2>&1; then \
     echo "$1: the check passed a broken input"; exit 1; fi; \
   grep -E '^$2 +FAIL' $(LAYOUT_CHECK_DIR)/$1.txt
 
-LAYOUT_TESTS := utilization spares decap tm2 clock-spef clock-limit routing-layer routing-parse missing-odb missing-def
+LAYOUT_TESTS := utilization spares decap tm2 net-name clock-spef clock-limit routing-layer routing-parse missing-odb missing-def
 
 .PHONY: layout-checks layout-checks-test $(addprefix layout-test-,$(LAYOUT_TESTS))
 
@@ -51,6 +51,9 @@ layout-test-decap: | $(LAYOUT_CHECK_DIR)
 
 layout-test-tm2: | $(LAYOUT_CHECK_DIR)
 	$(call expect_fail,$@,tm2-spacing,LAYOUT_BREAK=tm2 LAYOUT_CHECKS=tm2-spacing $(call layout_check,$(LAYOUT_ODB)))
+
+layout-test-net-name: | $(LAYOUT_CHECK_DIR)
+	$(call expect_fail,$@,net-names,LAYOUT_BREAK=net-name LAYOUT_CHECKS=net-names $(call layout_check,$(LAYOUT_ODB)))
 
 layout-test-clock-spef: | $(LAYOUT_CHECK_DIR)
 	$(call expect_fail,$@,clock-transition,CHECK_SPEF=$(abspath $(LAYOUT_CHECK_DIR))/missing.spef LAYOUT_CHECKS=clock-transition \
