@@ -83,7 +83,12 @@ if {$mode eq "shift"} {
 # on two endpoints of the fourth pass. The sixth pass's last round repaired func hold to +0.060 ns
 # in this view, and sign-off read -0.006 ns on two endpoints after the round's routing, so hold is
 # repaired with a 100 ps margin.
+set held {}
+if {$mode eq "shift"} {
+  set held [hold_functional_nets $tag $input 1.0 0.1]
+}
 repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 10
+release_functional_nets $held
 diode_macro_inputs $tag 150
 
 set changed [changed_cells $before]

@@ -1088,3 +1088,68 @@ proc detour_macro_crossings {stage nets} {
   puts "$stage: $count loads across a macro given a buffer beside its end"
   return $count
 }
+
+# A shift round's hold repair sees no functional path. In the ninth pass the last round, in shift
+# mode, put an sg13g2_dlygate4sd3_1 (0.87 ns) behind u_symbol_timer.output_start_q for a scan
+# input further down its fanout tree, and the functional enable of clock gate _50351_ on the same
+# tree closed at -0.327 ns. The nets whose functional setup slack lies under the margin, read from
+# the round's input in a child session with the functional constraints (flow/func_critical.tcl),
+# are held against the hold repair; each scan input on them that misses hold first gets a buffer of
+# its own, on a net that the repair may delay. The margin, 1.0 ns, is the slow-corner delay of the
+# largest cell that the hold repair inserts (0.87 ns for that sg13g2_dlygate4sd3_1) and its wire.
+proc hold_functional_nets {tag input margin hold_margin} {
+  set list $::build_dir/${input}_func_critical.txt
+  file delete -force $list
+  set saved $::env(FLOW_SDC)
+  set ::env(FLOW_SDC) [file join $::project_dir constraints func.sdc]
+  set ::env(CRITICAL_INPUT) $input
+  set ::env(CRITICAL_MARGIN) $margin
+  set ::env(CRITICAL_LIST) $list
+  set failed [catch {exec openroad -no_init -exit $::flow_dir/func_critical.tcl >& $::build_dir/logs/${input}_func_critical.log} message]
+  set ::env(FLOW_SDC) $saved
+  if {$failed || ![file exists $list]} {
+    error "the functional slack of $input could not be read: $message (logs/${input}_func_critical.log)"
+  }
+  set channel [open $list]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend names $line
+  }
+  close $channel
+
+  set held {}
+  set missing 0
+  set split 0
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      incr missing
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "SCD"} continue
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6 || $slack >= $hold_margin} continue
+      lassign [centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+      incr split
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list [get_full_name $pin]] -location [list $x [expr {$y + $::row_height}]] \
+        -buffer_name ${tag}_scan_split_$split -net_name ${tag}_scan_split_$split
+    }
+    lappend held $net
+  }
+  if {$missing > 0} {
+    error "$missing of [llength $names] nets in $list are not in the database"
+  }
+  if {[llength $held] > 0} {
+    set_dont_touch $held
+  }
+  puts "$tag: [llength $held] nets under $margin ns of functional setup slack held from hold repair, $split scan inputs on them given a buffer of their own"
+  return $held
+}
+
+proc release_functional_nets {held} {
+  if {[llength $held] > 0} {
+    unset_dont_touch $held
+  }
+}
