@@ -87,7 +87,7 @@ $(FLOW)/8_route.odb: $(FLOW)/8_groute.odb flow/route.tcl $(FLOW_COMMON) | $(PHYS
 # buffers left shift hold at -0.652 ns with no shift repair after them.
 ECO_ROUNDS ?= 4
 
-$(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_common.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
+$(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/func_critical.tcl $(FLOW_COMMON) | $(PHYSICAL_LOGS)
 	input=8_route; idle=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  mode=$$( (( round % 2 )) && echo func || echo shift ); \
