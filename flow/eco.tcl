@@ -74,7 +74,13 @@ if {$mode eq "shift"} {
 } else {
   port_skew_setup
   skew_macro_captures $tag 0.15
+  # Slow drivers are buffered ahead of the setup repair, whose own rebuffering failed on them
+  # (RSZ-0075), and once more on what it leaves.
+  buffer_slow_drivers $tag 0.05 0.8
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
+  if {[buffer_slow_drivers $tag 0.05 0.8] > 0} {
+    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
+  }
   skew_clock_gates $tag 0.15 1.0
   balance_port_registers $tag 0.15
 }
@@ -90,6 +96,12 @@ if {$mode eq "shift"} {
 repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 10
 release_functional_nets $held
 diode_macro_inputs $tag 150
+# The hold buffers and diodes load nets after the first electrical repair, and the round's routing
+# adds wire to them: the ninth and tenth passes both ended their last, shift round with a repair
+# buffer, fanout13591 and fanout13819 (sg13g2_buf_1), at 348 fF against its 300 fF at the slow
+# corner, and 313 fF at the typical one. A second repair, with 10% of margin on slew and
+# capacitance, follows them.
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 
 set changed [changed_cells $before]
 if {$changed == 0} {

@@ -1153,3 +1153,67 @@ proc release_functional_nets {held} {
     unset_dont_touch $held
   }
 }
+
+# A cell that the library has in one drive strength only cannot be sized up, and repair_timing may
+# fail to buffer its output: in the tenth pass's third round it left _40912_, an sg13g2_nand4_1 on
+# the path to u_xform_engine.bank_write_data[81], driving 0.109 pF at 1.96 ns of slew (RSZ-0075,
+# makeBufferedNet failed), and the endpoint closed at -0.231 ns. Each output pin of a logic cell
+# whose setup slack is under the margin and whose slew at the slow corner is over the limit gets an
+# sg13g2_buf_4 beside its cell that drives the whole net, and a one- or two-unit buffer becomes an
+# sg13g2_buf_4; repair_timing then runs again. On the eleventh pass's routed database, before any
+# repair, 80 such drivers (68 given a buffer, 12 buffers resized) took the worst setup at the slow
+# corner from -2.92 ns (tns -51.1) to +0.02 ns, with the new nets estimated from placement; the
+# transform gate _50354_'s enable, behind an sg13g2_a22oi_1 with 0.170 pF at 1.60 ns and an
+# sg13g2_o21ai_1 with 0.158 pF at 2.36 ns, went from -2.013 to +0.596 ns.
+proc buffer_slow_drivers {tag margin slew_limit} {
+  set chosen [dict create]
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getType] ne "CORE"} continue
+    set ref [$master getName]
+    if {[string match sg13g2_buf_4 $ref] || [string match sg13g2_buf_8 $ref] || [string match sg13g2_buf_16 $ref] \
+          || [string match sg13g2_dlygate* $ref] || [string match sg13g2_*lgcp_* $ref] \
+          || [string match sg13g2_antenna* $ref] || [string match sg13g2_fill* $ref] || [string match sg13g2_decap* $ref] \
+          || [string match sg13g2_tie* $ref] || [string match clock_* [$inst getName]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set slack [get_property $pin slack_max]
+      set slew [get_property $pin slew_max]
+      if {$slack eq "" || $slew eq "" || abs($slack) > 1e6} continue
+      if {$slack >= $margin || $slew <= $slew_limit} continue
+      dict set chosen [$net getName] [list $inst $ref $slack $slew $cell]
+    }
+  }
+  set count 0
+  set resized 0
+  # The nets keep the extracted parasitics that the round read, which would leave the whole wire on
+  # the driver's side of a new buffer: the driver's net and the buffer's are estimated again from
+  # their placement. An estimate from placement touches only those nets; repair_design on the
+  # eleventh pass's routed database found the same violations and put in the same 17 buffers with
+  # it as without it.
+  if {[dict size $chosen] > 0} {
+    est::set_parasitics_src placement
+  }
+  dict for {net entry} $chosen {
+    lassign $entry inst ref slack slew cell
+    puts [format "%s: %s (%s) drives %s at %.3f ns of slew, setup slack %.3f ns" $tag [$inst getName] $ref $net $slew $slack]
+    # a one- or two-unit buffer, as repair_design puts on long nets, becomes an sg13g2_buf_4 itself
+    if {$ref in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell $cell sg13g2_buf_4
+      incr resized
+      continue
+    }
+    lassign [centre $inst] x y
+    set name ${tag}_slow_driver_${count}_
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list $x $y] -buffer_name $name -net_name $name
+    set buffer [get_cells $name*]
+    foreach direction {input output} {
+      est::estimate_parasitic_net [lindex [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == $direction"]] 0]
+    }
+    incr count
+  }
+  puts "$tag: [dict size $chosen] slow drivers on paths under a setup margin of $margin ns, $count given an sg13g2_buf_4, $resized buffers made sg13g2_buf_4"
+  return [dict size $chosen]
+}
