@@ -362,3 +362,39 @@ folder.
      - not run
      - not read
      - Eighth route
+   * - ninth pass: macro clocks fed from above their region buffers, branch-gate delay ahead of the clock pin, gates' nets divided by region, tx_clk register delayed; fresh clone of f78c3d2, 8 threads
+     - GDS and sign-off
+     - -0.327 (sign-off, slow; 4 endpoints, `_50351_`'s enable behind a shift-round hold cell); output setup met; -1.955 at global route (flow)
+     - -0.40 (sign-off, slow)
+     - met, +0.100 (sign-off)
+     - 0
+     - 0 router; DRC and LVS pass; the netlist checks could not read the final netlist (macro clock nets named like their buffers)
+     - 861,750 (sign-off)
+     - Ninth route
+   * - global-route balancing traced on the eighth pass's tree, 4 threads (build trace8)
+     - global route balancing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - Ninth route
+   * - read registers at their macro pins, from the ninth pass's power grid database, 4 threads (build readpin)
+     - clock tree, global route
+     - -2.343 at global route (flow; read-data outputs to the read merge and the BIST compare; no SRAM read path among the worst); -0.401 after the tree
+     - -6.33 (flow)
+     - -0.695 (flow)
+     - 0
+     - not run
+     - not read
+     - Ninth route
+   * - shift-round hold repair with functionally critical nets held, dry, on the ninth pass's third-round database, 4 threads (build dry4, commit 5da1a8c)
+     - the round's repairs, before legalising
+     - not read (shift mode)
+     - not read
+     - +0.100 after hold repair (flow); 28 hold cells, none on the 2,465 held nets
+     - not run
+     - not run
+     - not read
+     - Ninth route
