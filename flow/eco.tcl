@@ -23,6 +23,14 @@ if {$mode eq "func"} {
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 read_corner_spef $build_dir/$input.spef {slow fast}
+# With no parasitics source, a net that a repair splits keeps its whole extracted wire on the
+# driver's side and the new part has none, so repair_design sized its wire buffers as if they drove
+# pins alone: on the eleventh pass's routed database it put in 17 buffers, 16 of them sg13g2_buf_1,
+# and in a trial round one of them, wire11617, drove 0.229 pF at 1.44 ns into the transform
+# branch gate's enable (-1.11 ns). With placement as the source, the split nets are estimated and
+# the same call put in 16 sg13g2_buf_8 among its 17; the nets that no repair touches keep their
+# extracted parasitics, and it found the same violations.
+est::set_parasitics_src placement
 report_corners ${stage}_initial
 report_violations ${stage}_initial
 

@@ -1190,12 +1190,7 @@ proc buffer_slow_drivers {tag margin slew_limit} {
   set resized 0
   # The nets keep the extracted parasitics that the round read, which would leave the whole wire on
   # the driver's side of a new buffer: the driver's net and the buffer's are estimated again from
-  # their placement. An estimate from placement touches only those nets; repair_design on the
-  # eleventh pass's routed database found the same violations and put in the same 17 buffers with
-  # it as without it.
-  if {[dict size $chosen] > 0} {
-    est::set_parasitics_src placement
-  }
+  # their placement (flow/eco.tcl sets placement as the parasitics source).
   dict for {net entry} $chosen {
     lassign $entry inst ref slack slew cell
     puts [format "%s: %s (%s) drives %s at %.3f ns of slew, setup slack %.3f ns" $tag [$inst getName] $ref $net $slew $slack]
