@@ -83,10 +83,13 @@ if {$mode eq "shift"} {
   port_skew_setup
   skew_macro_captures $tag 0.15
   # Slow drivers are buffered ahead of the setup repair, whose own rebuffering failed on them
-  # (RSZ-0075), and once more on what it leaves.
-  buffer_slow_drivers $tag 0.05 0.8
+  # (RSZ-0075), and once more on what it leaves. The margin of 0.5 ns keeps a slow edge off paths
+  # that a later round can still push over: in the twelfth pass the last, shift round's fanout
+  # repair put an sg13g2_buf_1 on u_xform_engine.bank_write_data[116]'s path at +0.145 ns, past
+  # an sg13g2_nand4_1 at 2.12 ns of slew, and the endpoint closed at -0.611 ns.
+  buffer_slow_drivers $tag 0.5 0.8
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
-  if {[buffer_slow_drivers $tag 0.05 0.8] > 0} {
+  if {[buffer_slow_drivers $tag 0.5 0.8] > 0} {
     repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
   }
   skew_clock_gates $tag 0.15 1.0
