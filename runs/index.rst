@@ -398,3 +398,75 @@ folder.
      - not run
      - not read
      - Ninth route
+   * - tenth pass: macro clock nets named apart from their buffers, shift rounds hold the functionally critical nets; fresh clone of f3dc0a8, brought to 3848ba0 before its repair stage, 8 threads
+     - GDS; sign-off cut off by the machine's shutdown
+     - -0.231 (sign-off, slow; 3 endpoints behind an `sg13g2_nand4_1`); -0.427 at global route (flow)
+     - -0.307 (sign-off, slow)
+     - not read
+     - 0
+     - 0 router; one repair buffer at 347.9 fF against 300; DRC and LVS: LVS pass, DRC not seen
+     - not read
+     - Tenth route
+   * - eleventh pass: the tenth's commit again, fresh clone of 3848ba0, 8 threads
+     - first repair round, stopped
+     - -2.924 before the first round (flow); -1.346 at global route (flow)
+     - -4.16 at global route (flow)
+     - -0.620 before the first round (flow)
+     - 0
+     - not run
+     - not read
+     - Eleventh route
+   * - slow drivers buffered on the eleventh pass's routed database, no other repair (build t11)
+     - one repair step, not routed
+     - +0.02 (flow, new nets estimated from placement), from -2.92
+     - 0.00 (flow), from -51.1
+     - not read
+     - not run
+     - not run
+     - not read
+     - Eleventh route
+   * - slow drivers at global route, from the eleventh pass's tree database, 4 threads (build t11gr)
+     - global route
+     - -0.968 (flow); no slow driver found after the stage's repair
+     - -2.42 (flow)
+     - -0.547 (flow)
+     - 0
+     - not run
+     - not read
+     - Eleventh route
+   * - repair rounds of commit 6ddccaf from the eleventh pass's routed database, 4 threads (build t11eco)
+     - first repair round, routed; stopped in the second
+     - -1.11 after the first round (functional constraints, its extraction; the transform branch gate's enable behind an `sg13g2_buf_1`), next +0.04
+     - not read
+     - -4.378 before the second, shift round (flow)
+     - 0
+     - 0 router
+     - not read
+     - Eleventh route
+   * - twelfth pass: slow drivers buffered in the functional rounds, second electrical repair; fresh clone of 6ddccaf, 8 threads
+     - GDS and sign-off
+     - -0.611 (sign-off, slow; 14 endpoints behind `projection_write_enable`); -1.381 at global route (flow)
+     - -3.722 (sign-off, slow)
+     - met (sign-off)
+     - 0
+     - 0 router; LVS pass; DRC not yet reported
+     - 861,368 (flow)
+     - Twelfth route
+   * - repair rounds with placement as the parasitics source (e97154d), from the eleventh pass's routed database, 6 threads (build t11src)
+     - first repair round, routed; stopped in the second
+     - -0.99 after the first round (functional constraints, its extraction; `_50351_`'s enable), next +0.03
+     - not read
+     - -4.359 before the second, shift round (flow)
+     - 0
+     - 0 router
+     - not read
+     - Twelfth route
+   * - rounds 3 and 4 again with e97154d and a 0.5 ns slow-driver margin (a431adb), from the twelfth pass's second-round database, 6 threads (build t12rep)
+     - repair rounds 3 and 4, routed
+     - -0.05 after round 4 (functional constraints, its extraction; 1 endpoint)
+     - not read
+     - +0.10 (flow)
+     - 0
+     - 0 router
+     - not read
+     - Twelfth route

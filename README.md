@@ -18,34 +18,31 @@ signoff` from a clean checkout builds everything and runs the full sign-off in
 all three modes and corners, the project's own checks, the hand-off views and
 the analyses.
 
-The latest pass is the eighth (runs/eighth_route.rst): `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder, at the
-Makefile's 8 threads, with no restart. It started at commit cc0951f and was
-brought to 76ca969 during its second repair round, which changed only the
-repair code that rounds 3 and 4 read (the clock-tree change that the same pull
-brought came after its tree was built). Its repair rounds bound every clock
-delay by the port skew limits, bring the tx_data registers to clk's mean,
-give slow clock pins grouped buffers, route violating nets again until clean
-and put diodes beside long macro inputs. Its sign-off run ended SIGNOFF FAIL
-with 25 checks passed (failed: routing, lvs, slack, clocks) and wrote
-runs/signoff.csv. Routing and LVS failed only on the routing `tool:` row and
-on pending rows under which nothing failed any more: the seventh pass's
-Metal5 shorts are gone, LVS and DRC pass, and the stricter antenna deck passes
-with no marker. Hold, clock-pin slew, slew and capacitance, recovery, the
-functional port skew and every project check passed. Setup at the slow corner
-was -2.005 ns at 5 endpoints (the four branch gates' enables, after the
-pass's balancing at global route raised the insertion to 7.26 ns, and one read
-path), output setup -0.102 ns at tx_data[11], and shift port skew 1.937 ns
-against 1.2.
+The latest pass is the twelfth (runs/twelfth_route.rst): `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 6ddccaf with an empty build
+folder, at the Makefile's 8 threads, with no restart and no pull. Its repair
+rounds buffer the slow drivers on failing functional paths, which met every
+functional endpoint after the first round, and follow each round's hold
+cells and diodes with a second electrical repair. Its sign-off run ended
+SIGNOFF FAIL (slack and clocks failed, routing open on its `tool:` row; DRC had not reported when this was written). Electrical (slew, capacitance,
+fanout), hold in every mode and corner, the shift port skew (0.89 ns after the
+mean in the flow's own reading, against 1.2), LVS, gate-level scan and BIST,
+IR drop and the mutants now pass; two
+checks failed only on pending rows under which nothing failed any more
+(output setup and shift port skew, both removed since). Setup at the slow
+corner was -0.611 ns at 14 endpoints, all behind
+`u_projection.projection_write_enable`: the last, shift round's electrical
+repair put an `sg13g2_buf_1` into that enable's fanout tree on a path that
+the round before had met at +0.145 ns.
 
-Three clock-tree changes and one repair change came after the pass and have
-been judged only at global route on its placed database (runs/eighth_route.rst,
-section Clock tree change after the pass): each macro clock net fed from above
-its region buffer (635d024), a branch gate's balancing delay ahead of its clock
-pin (a3d0cd8), the synthesis gates' nets divided by region (a41df59), and the
-tx_clk register delayed with the tx_data registers (9e0c06a). With the three
-tree changes, global route read -0.569 ns against the pass's -1.229 ns. No
-pass has yet run them through the repair rounds and sign-off.
+Two repair changes came after the pass and have run only in trials
+(runs/eleventh_route.rst, runs/twelfth_route.rst): placement as the repairs'
+parasitics source, so that a net that a repair splits is estimated again
+(e97154d), and a 0.5 ns slack margin for the slow-driver step (a431adb). The
+ninth pass (f78c3d2) failed its netlist checks on macro clock nets named like
+their buffers (fixed in f3dc0a8), the tenth's sign-off was cut off by the
+machine's shutdown, and the eleventh was stopped in its first repair round
+for the twelfth.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed, and 25
@@ -55,9 +52,11 @@ the clock tree (flow/cts.tcl, flow/clock_balance.tcl) and in the repair rounds
 (flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk); no RTL,
 constraint or bench file changed.
 
-Open after the eighth pass, each sign-off item a row of `signoff/pending`
-with its cause: setup at the slow corner (-2.005 ns), output setup (-0.102
-ns), shift port skew (1.937 ns), and the routing `tool:` row.
+Open after the twelfth pass: setup at the slow corner (-0.611 ns) and the
+routing `tool:` row, each a row of `signoff/pending` with its cause; the
+standby power check, whose gate-level bench build stops on a Verilator
+internal error with this netlist (cause not found); and the pass's DRC,
+which had not reported when this was written.
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -70,30 +69,30 @@ macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
 
-Figures below come from the eighth pass where the column names it, and
-otherwise from the release run (sixth pass, commit 91d6e49), at
-the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless
-named.
+Figures below come from the twelfth pass (runs/twelfth_route.rst, commit
+6ddccaf) where the column names it, and otherwise from the release run
+(sixth pass, commit 91d6e49), at the slow corner (1.08 V, 125 C) with 5%
+derates and 0.25 ns uncertainty unless named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | eighth pass, sign-off: -2.005 ns, 5 of 13,252 endpoints (the four branch gates' enables, frame 3's read_data[62]); output setup -0.102 ns at tx_data[11]; met at typical (+0.723) and fast (+1.921); recovery and pulse width met. Seventh pass -0.084 ns | runs/eighth_route.rst |
-| hold, every corner and mode | >= 0 with 50 ps uncertainty | eighth pass, sign-off: met in every mode and corner, worst +0.092 ns at fast | runs/eighth_route.rst |
-| clock-pin slew | at most 150 ps at typical | eighth pass: met, 121.98 ps | runs/eighth_route.rst |
-| port skew | within the port budgets | eighth pass: shift fails, 1.937 ns slow against 1.2 ns (42 scan registers); func and bist met (0.233 and 0.254 ns slow against 0.5); the sixth pass met every mode (shift 1.05 ns) | runs/eighth_route.rst |
-| clock insertion | reported per corner | eighth pass: mean 7.21 ns slow, 4.56 ns typical, 3.11 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt of the eighth pass |
-| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | eighth pass, final, slow: frames -0.74 to -0.08 ns, symbol buffers 0.87 and 0.59 ns, banks 0.49, 0.60, -0.11 and 0.25 ns; after it, commit 635d024 put all 11 macros at 0.32 to 0.48 ns after the tree on the same placement (not yet through a pass) | build/flow/reports/final_clock_slow.rpt of the eighth pass, runs/eighth_route.rst |
-| utilization | 52% at RTL freeze | eighth pass: 60.5% final | runs/eighth_route.rst |
+| setup, slow corner | WNS >= 0 on the routed layout | twelfth pass, sign-off: -0.611 ns, 14 of 13,256 endpoints (tns -3.722 ns), all behind u_projection.projection_write_enable, func and bist; output setup met; met at typical (+0.654) and fast (+0.707); recovery met. Tenth pass -0.231 ns at 3, eighth -2.005 ns at 5 | runs/twelfth_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | twelfth pass, sign-off: met in every mode and corner, worst +0.069 ns at typical | runs/twelfth_route.rst |
+| clock-pin slew | at most 150 ps at typical | twelfth pass: sign-off clocks passed on every item but the stale port skew row; the flow's clock report puts every register clock pin under 150 ps at typical, and 59 synthesis clock-gate clock pins over it (worst 362 ps) | runs/twelfth_route.rst |
+| port skew | within the port budgets | twelfth pass: sign-off met in every mode, shift included (the flow reads the shift arrivals at most 0.89 ns from their mean at slow, against 1.2); the eighth pass failed shift at 1.937 ns | runs/twelfth_route.rst |
+| clock insertion | reported per corner | twelfth pass: mean 6.79 ns slow, 4.22 ns typical, 2.78 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt of the twelfth pass |
+| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | twelfth pass, final, slow: banks 0.31 to 0.47 ns; frames 0.81 to 1.15 ns and symbol buffers 0.84 and 0.85 ns, outside the plan | build/flow/reports/final_clock_slow.rpt of the twelfth pass |
+| utilization | 52% at RTL freeze | twelfth pass: 60.8% final | runs/twelfth_route.rst |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, sixth pass |
-| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 47,759 final in the eighth pass | runs/eighth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | eighth pass: 0.239% VDD, 0.246% VSS (2.95 mV) at 71.74 mW; at 1.25 times the power `make analyses` passes (doc/analyses.rst) | sign-off, eighth pass |
-| standby power | standard cells at most 15% of full load | eighth pass: 10.70% (4.670 of 43.634 mW; clock 3.463 mW), pass | `make gate-standby`, eighth pass |
-| spare cells | a group within 150 um of every site | eighth pass: 127.6 um, 136 groups | `make layout-checks`, eighth pass |
-| decap | at least half of the filler area | eighth pass: 84.8% | `make layout-checks`, eighth pass |
-| final GDS | no antenna, density, DRC or LVS error | eighth pass: sign-off antenna 0 nets; DRC and LVS pass; 0 router violations; the stricter antenna deck 0 markers. Seventh pass: 7 Metal5 shorts, stricter deck 24 markers at 6 gates | runs/eighth_route.rst |
-| scan shift, BIST on the final netlist | every chain and every macro | eighth pass: 4 chains (5,811 flops) pass, 11 macros pass | `make gate-scan`, `make gate-bist`, eighth pass |
-| mutants | 26 of 30 and 14 of 20 | eighth pass: 27 of 30 and 18 of 20, pass | sign-off, eighth pass |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off, sixth pass |
+| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 48,351 final in the twelfth pass | runs/twelfth_route.rst |
+| static IR drop | at most 1.6% per rail at the workload's power | twelfth pass: sign-off ir passes; eighth pass 0.239% VDD, 0.246% VSS at 71.74 mW | sign-off, twelfth and eighth passes |
+| standby power | standard cells at most 15% of full load | twelfth pass: not measured, the gate-level bench build stopped on a Verilator internal error (V3Localize) with SAIF tracing, twice; eighth pass 10.70% (4.670 of 43.634 mW), pass | `make gate-standby` |
+| spare cells | a group within 150 um of every site | twelfth pass: 128.8 um, 136 groups | `make layout-checks`, twelfth pass |
+| decap | at least half of the filler area | twelfth pass: 84.9% | `make layout-checks`, twelfth pass |
+| final GDS | no antenna, density, DRC or LVS error | twelfth pass: sign-off antenna passes; LVS passes; DRC had not reported; 0 router violations; the stricter antenna deck passes (26 markers, none above 1.1 times its rule) | runs/twelfth_route.rst |
+| scan shift, BIST on the final netlist | every chain and every macro | twelfth pass: scan and BIST pass | `make gate-scan`, `make gate-bist`, twelfth pass |
+| mutants | 26 of 30 and 14 of 20 | twelfth pass: sign-off mutants passes; eighth pass 27 of 30 and 18 of 20 | sign-off |
+| coverage | 90% of lines and branches | twelfth pass: sign-off coverage passes; 99.4% of lines, 99.2% of branches in the sixth pass | sign-off |
 
 Where `signoff` cannot judge an item, a project check stands in. The routing
 check counts the bond pads' own TopMetal2 pins on every port net as routing
