@@ -449,7 +449,7 @@ folder.
      - -3.722 (sign-off, slow)
      - met (sign-off)
      - 0
-     - 0 router; LVS pass; DRC not yet reported
+     - 0 router; DRC and LVS pass
      - 861,368 (flow)
      - Twelfth route
    * - repair rounds with placement as the parasitics source (e97154d), from the eleventh pass's routed database, 6 threads (build t11src)

@@ -92,14 +92,16 @@ Sign-off
 --------
 
 `make signoff` ran sign-off at 8 jobs beside the project checks. Verdict:
-SIGNOFF FAIL. The checks, against the tenth pass's partial run:
+SIGNOFF FAIL with 25 checks passed (failed: slack, clocks; open: routing),
+and it wrote runs/signoff.csv (setup -0.611 ns, hold +0.069 ns, 72.66 mW,
+864,286 um2 of cells). The checks, against the tenth pass's partial run:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Twelfth pass
-   * - lock, design, size, structure, equiv, placement, antenna, crossings, parasitics, corners, coverage, grid, lvs, bench, constrained, exceptions, sdc, macros, power, gatesim, ir, rtl, mutants
+   * - design, size, structure, equiv, placement, antenna, crossings, parasitics, corners, coverage, grid, lvs, bench, constrained, exceptions, sdc, macros, power, gatesim, ir, rtl, mutants
      - pass (gatesim, power and ir had not reported in the tenth pass, and failed in the ninth on the netlist)
    * - electrical
      - pass, 28 of 28 items: no slew, capacitance or fanout miss (the tenth pass: one repair buffer at 347.9 fF against 300)
@@ -109,8 +111,10 @@ SIGNOFF FAIL. The checks, against the tenth pass's partial run:
      - fail, 27 of 28 items: only the pending row for shift port skew, as nothing failed under it (port skew now passes in every mode)
    * - routing
      - open, 5 of 6 items: the top-layer `tool:` row (40 nets, the bond pads' TopMetal2 pins); 0 router violations
+   * - lock, frozen, rebuilt, levels, faults, record
+     - not applicable: the clone had no locked limits beside it to compare (lock), no macro is a hardened block (levels), and the record's figures are written, not compared
    * - drc
-     - had not reported when this record was committed: the kit's density deck was still running after 60 minutes, and the rest of the deck had not reported
+     - pass, 3 of 3 items, in 5,369 s (693 markers where a bond pad meets its I/O cell, inside the kit's black boxes, not counted)
 
 Hold is met in every mode and corner, worst +0.069 ns at typical; setup is
 met at typical (+0.654 ns) and fast (+0.707 ns). Both stale pending rows

@@ -24,10 +24,10 @@ folder, at the Makefile's 8 threads, with no restart and no pull. Its repair
 rounds buffer the slow drivers on failing functional paths, which met every
 functional endpoint after the first round, and follow each round's hold
 cells and diodes with a second electrical repair. Its sign-off run ended
-SIGNOFF FAIL (slack and clocks failed, routing open on its `tool:` row; DRC had not reported when this was written). Electrical (slew, capacitance,
+SIGNOFF FAIL with 25 checks passed (failed: slack, clocks; open: routing, on its `tool:` row) and wrote runs/signoff.csv. Electrical (slew, capacitance,
 fanout), hold in every mode and corner, the shift port skew (0.89 ns after the
 mean in the flow's own reading, against 1.2), LVS, gate-level scan and BIST,
-IR drop and the mutants now pass; two
+IR drop, DRC and the mutants now pass; two
 checks failed only on pending rows under which nothing failed any more
 (output setup and shift port skew, both removed since). Setup at the slow
 corner was -0.611 ns at 14 endpoints, all behind
@@ -55,8 +55,7 @@ constraint or bench file changed.
 Open after the twelfth pass: setup at the slow corner (-0.611 ns) and the
 routing `tool:` row, each a row of `signoff/pending` with its cause; the
 standby power check, whose gate-level bench build stops on a Verilator
-internal error with this netlist (cause not found); and the pass's DRC,
-which had not reported when this was written.
+internal error with this netlist (cause not found).
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -89,7 +88,7 @@ derates and 0.25 ns uncertainty unless named.
 | standby power | standard cells at most 15% of full load | twelfth pass: not measured, the gate-level bench build stopped on a Verilator internal error (V3Localize) with SAIF tracing, twice; eighth pass 10.70% (4.670 of 43.634 mW), pass | `make gate-standby` |
 | spare cells | a group within 150 um of every site | twelfth pass: 128.8 um, 136 groups | `make layout-checks`, twelfth pass |
 | decap | at least half of the filler area | twelfth pass: 84.9% | `make layout-checks`, twelfth pass |
-| final GDS | no antenna, density, DRC or LVS error | twelfth pass: sign-off antenna passes; LVS passes; DRC had not reported; 0 router violations; the stricter antenna deck passes (26 markers, none above 1.1 times its rule) | runs/twelfth_route.rst |
+| final GDS | no antenna, density, DRC or LVS error | twelfth pass: sign-off antenna passes; LVS and DRC pass; 0 router violations; the stricter antenna deck passes (26 markers, none above 1.1 times its rule) | runs/twelfth_route.rst |
 | scan shift, BIST on the final netlist | every chain and every macro | twelfth pass: scan and BIST pass | `make gate-scan`, `make gate-bist`, twelfth pass |
 | mutants | 26 of 30 and 14 of 20 | twelfth pass: sign-off mutants passes; eighth pass 27 of 30 and 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | twelfth pass: sign-off coverage passes; 99.4% of lines, 99.2% of branches in the sixth pass | sign-off |
