@@ -112,7 +112,7 @@ and it wrote runs/signoff.csv (setup -0.611 ns, hold +0.069 ns, 72.66 mW,
    * - routing
      - open, 5 of 6 items: the top-layer `tool:` row (40 nets, the bond pads' TopMetal2 pins); 0 router violations
    * - lock, frozen, rebuilt, levels, faults, record
-     - not applicable: the clone had no locked limits beside it to compare (lock), no macro is a hardened block (levels), and the record's figures are written, not compared
+     - not applicable, as the run reports them; among its reasons: no locked limits beside the clone to compare (lock), no macro is a hardened block (levels), the record's 19 figures written and not compared
    * - drc
      - pass, 3 of 3 items, in 5,369 s (693 markers where a bond pad meets its I/O cell, inside the kit's black boxes, not counted)
 
