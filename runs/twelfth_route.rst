@@ -132,6 +132,12 @@ Run again on the same database with `make gate-standby`, it stopped in the
 same way, so standby power is not measured on this pass; the eighth pass's
 netlist built and measured 10.70%. The cause in the netlist is not known.
 
+The analyses that follow read the peak activity (pass) and the IR drop (pass:
+0.261% on VDD and 0.279% on VSS at 58.1 mW, 0.326% and 0.349% at 1.25 times
+it); the standby share and `analyses-test` failed for want of the standby
+check's outputs. `make signoff` therefore ended with exit status 2, after
+running every step without a restart.
+
 Trials beside the pass
 ----------------------
 

@@ -55,7 +55,8 @@ constraint or bench file changed.
 Open after the twelfth pass: setup at the slow corner (-0.611 ns) and the
 routing `tool:` row, each a row of `signoff/pending` with its cause; the
 standby power check, whose gate-level bench build stops on a Verilator
-internal error with this netlist (cause not found).
+internal error with this netlist (cause not found), so the standby share and
+`make analyses-test` fail too and `make signoff` exits with status 2.
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -84,7 +85,7 @@ derates and 0.25 ns uncertainty unless named.
 | utilization | 52% at RTL freeze | twelfth pass: 60.8% final | runs/twelfth_route.rst |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, sixth pass |
 | standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 48,351 final in the twelfth pass | runs/twelfth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | twelfth pass: sign-off ir passes; eighth pass 0.239% VDD, 0.246% VSS at 71.74 mW | sign-off, twelfth and eighth passes |
+| static IR drop | at most 1.6% per rail at the workload's power | twelfth pass: sign-off ir passes; `make analyses` reads 0.261% VDD and 0.279% VSS at 58.1 mW, and 0.326% and 0.349% at 1.25 times it, pass | sign-off and `make analyses`, twelfth pass |
 | standby power | standard cells at most 15% of full load | twelfth pass: not measured, the gate-level bench build stopped on a Verilator internal error (V3Localize) with SAIF tracing, twice; eighth pass 10.70% (4.670 of 43.634 mW), pass | `make gate-standby` |
 | spare cells | a group within 150 um of every site | twelfth pass: 128.8 um, 136 groups | `make layout-checks`, twelfth pass |
 | decap | at least half of the filler area | twelfth pass: 84.9% | `make layout-checks`, twelfth pass |
