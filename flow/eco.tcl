@@ -103,6 +103,8 @@ if {$mode eq "shift"} {
 set held {}
 if {$mode eq "shift"} {
   set held [hold_functional_nets $tag $input 1.0 0.1]
+  # ahead of the hold repair, so that it sees their final size; once more after the second repair
+  strengthen_repair_buffers $tag $before $build_dir/${input}_func_critical.txt 0
 }
 repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 10
 release_functional_nets $held
@@ -112,7 +114,17 @@ diode_macro_inputs $tag 150
 # buffer, fanout13591 and fanout13819 (sg13g2_buf_1), at 348 fF against its 300 fF at the slow
 # corner, and 313 fF at the typical one. A second repair, with 10% of margin on slew and
 # capacitance, follows them.
+set before_second [snapshot_cells]
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+# The repairs' new one- and two-unit buffers on functionally critical nets become sg13g2_buf_4
+# (flow/eco_common.tcl, strengthen_repair_buffers): a shift round's, from the round's start, on
+# the nets of its list (functional setup slack under 1.0 ns at its input); a functional round's,
+# from the second electrical repair, which no setup repair follows, under 0.5 ns of slack.
+if {$mode eq "shift"} {
+  strengthen_repair_buffers $tag $before $build_dir/${input}_func_critical.txt 0
+} else {
+  strengthen_repair_buffers $tag $before_second "" 0.5
+}
 
 set changed [changed_cells $before]
 if {$changed == 0} {

@@ -1212,3 +1212,70 @@ proc buffer_slow_drivers {tag margin slew_limit} {
   puts "$tag: [dict size $chosen] slow drivers on paths under a setup margin of $margin ns, $count given an sg13g2_buf_4, $resized buffers made sg13g2_buf_4"
   return [dict size $chosen]
 }
+
+# The electrical repairs buffer a net's loads with the smallest buffer, sg13g2_buf_1, and no setup
+# repair follows them in a shift round, or after the second repair of a functional one. On the
+# twelfth pass the last, shift round put fanout13875 (sg13g2_buf_1, +0.76 ns) on a functional path
+# met at +0.145 ns, and a replay of its rounds 3 and 4 with a431adb put fanout13884 (sg13g2_buf_1,
+# 10 loads, 0.834 ns at 0.933 ns of slew) on u_core.u_projection.projection_write_enable's tree,
+# which closed u_xform_engine.bank_write_data[121] at -0.047 ns. Each sg13g2_buf_1 or _2 that is
+# new since BEFORE and hangs on a functionally critical net becomes an sg13g2_buf_4. CRITICAL is a
+# list file of net names (a shift round, which reads no functional slack) or empty, when the
+# driver's setup slack in the loaded, functional constraints is compared with MARGIN. A buffer
+# behind a strengthened one counts as critical too. Hold buffers, and the scan-input buffers that
+# hold_functional_nets puts on critical nets to keep the scan load off them, stay as they are.
+proc strengthen_repair_buffers {tag before critical margin} {
+  set nets [dict create]
+  if {$critical ne ""} {
+    if {![file exists $critical]} {
+      error "$tag: no list of functionally critical nets $critical"
+    }
+    set channel [open $critical]
+    foreach line [split [read $channel] \n] {
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      dict set nets $line 1
+    }
+    close $channel
+  }
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} continue
+    if {[string match *_scan_split_* $name] || [regexp {^hold[0-9]+$} $name]} continue
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+    lappend candidates $inst
+  }
+  set strengthened 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set rest {}
+    foreach inst $candidates {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {$input eq "NULL" || $output eq "NULL"} {
+        lappend rest $inst
+        continue
+      }
+      if {$critical ne ""} {
+        set hit [dict exists $nets [$input getName]]
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets [$input getName]] -filter "direction == output"]
+        set slack [expr {[llength $driver] == 1 ? [get_property $driver slack_max] : ""}]
+        set hit [expr {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6 && $slack < $margin}]
+      }
+      if {!$hit} {
+        lappend rest $inst
+        continue
+      }
+      puts "$tag: [$inst getName] ([[$inst getMaster] getName]) on critical net [$input getName] made sg13g2_buf_4"
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+      dict set nets [$output getName] 1
+      incr strengthened
+      set changed 1
+    }
+    set candidates $rest
+  }
+  puts "$tag: $strengthened new repair buffers on functionally critical nets made sg13g2_buf_4"
+  return $strengthened
+}

@@ -165,14 +165,15 @@ module carillon_exc_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk = 1'b0;
     host_clk = 1'b0;
-    fork
-      forever #(clk_period_ns / 2.0) clk = ~clk;
-      begin
-        // the host clock starts off the clk grid, since the two are unrelated
-        #3.3;
-        forever #(host_period_ns / 2.0) host_clk = ~host_clk;
-      end
-    join_none
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+  // The host clock starts off the clk grid, since the two are unrelated. It has an initial block of
+  // its own, not a branch of a fork beside clk's loop: with the fork, the gate-level standby
+  // bench's build with --trace-saif stopped on the twelfth pass's final netlist with an internal
+  // error of the simulator ("AstVarRef not under function", V3Localize, version 5.046).
+  initial begin
+    #3.3;
+    forever #(host_period_ns / 2.0) host_clk = ~host_clk;
   end
 
   // A simulator that starts clk at 1 sees a falling edge when it is set to 0 at time 0, which
