@@ -135,12 +135,15 @@ proc scale_corner_rc {corners} {
 }
 
 # the flow's nominal SPEF with a corner's capacitance scale in its header
+# Each session writes its own scaled copy beside the SPEF and removes it once read. With one copy
+# for all, an OpenSTA session that read the fourteenth pass's first-round parasitics rewrote
+# 8_eco_1.fast.spef while the pass's second round read it, and the round stopped (STA-1670).
 proc read_corner_spef {path corners} {
   set channel [open $path]
   set text [read $channel]
   close $channel
   foreach corner $corners {
-    set scaled [file rootname $path].$corner.spef
+    set scaled [file rootname $path].$corner.[pid].spef
     set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::capacitance_scale($corner) PF" copy]
     if {$count != 1} {
       error "$path: no *C_UNIT 1 PF line"
@@ -149,6 +152,7 @@ proc read_corner_spef {path corners} {
     puts -nonewline $channel $copy
     close $channel
     read_spef -corner $corner $scaled
+    file delete $scaled
   }
 }
 
