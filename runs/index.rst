@@ -470,3 +470,39 @@ folder.
      - 0 router
      - not read
      - Twelfth route
+   * - thirteenth pass: fresh clone of b91a7a3 (e97154d, a431adb), 8 threads
+     - first repair round; stopped for the fourteenth
+     - -0.800 at global route, -1.690 before the first round (flow)
+     - -2.34 at global route (flow)
+     - -0.679 before the first round (flow)
+     - 0
+     - not reached
+     - not read
+     - Thirteenth route
+   * - rounds 3 and 4 again with strengthened repair buffers (6a8aeb7), from the twelfth pass's second-round database, 6 threads (build t12str)
+     - repair rounds 3 and 4, routed
+     - +0.040 after round 4 (functional constraints, its extraction; no violation)
+     - 0.00
+     - not read
+     - 0
+     - 0 router
+     - not read
+     - Thirteenth route
+   * - fourteenth pass: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 6a8aeb7, 8 threads
+     - second repair round; stopped there on a SPEF copy rewritten by a separate timing session
+     - -1.489 at global route (flow); -0.97 after the first round (functional constraints, its extraction)
+     - -8.49 at global route (flow); -2.47 after the first round
+     - -4.265 before the second, shift round (flow)
+     - 0
+     - 0 router after route and round 1
+     - not read
+     - Fourteenth route
+   * - round 1 again with `-setup_margin 0.5` on the hold repair, from the fourteenth pass's routed database, 6 threads (build t14r1)
+     - repair round 1, its routing not ended when recorded
+     - not read (the hold repair inserted the same 160 hold buffers as the pass's round)
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - Fourteenth route

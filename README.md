@@ -35,28 +35,40 @@ corner was -0.611 ns at 14 endpoints, all behind
 repair put an `sg13g2_buf_1` into that enable's fanout tree on a path that
 the round before had met at +0.145 ns.
 
-Two repair changes came after the pass and have run only in trials
-(runs/eleventh_route.rst, runs/twelfth_route.rst): placement as the repairs'
-parasitics source, so that a net that a repair splits is estimated again
-(e97154d), and a 0.5 ns slack margin for the slow-driver step (a431adb). The
-ninth pass (f78c3d2) failed its netlist checks on macro clock nets named like
-their buffers (fixed in f3dc0a8), the tenth's sign-off was cut off by the
-machine's shutdown, and the eleventh was stopped in its first repair round
-for the twelfth.
+Two later passes did not finish. The thirteenth (runs/thirteenth_route.rst,
+commit b91a7a3) was stopped in its first repair round for the fourteenth.
+The fourteenth (runs/fourteenth_route.rst, commit 6a8aeb7, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone) stopped in its second repair round,
+when a separate timing session on its first-round database rewrote a scaled
+SPEF copy that the round was reading; `read_corner_spef` now writes a copy for
+each session. Its first round left functional setup at -0.97 ns, behind five
+of that round's own hold buffers on a BIST collar's compare path. Commit
+6a8aeb7 makes the repairs' new one- and two-unit buffers on functionally
+critical nets `sg13g2_buf_4` (a replay of the twelfth pass's rounds 3 and 4
+then met functional setup, +0.040 ns, against -0.047 ns without it), and
+gives the bench's host clock an initial block of its own, with which the
+gate-level standby bench built on the twelfth pass's netlist and measured
+11.14% (pass). The ninth pass (f78c3d2) failed its netlist checks on macro
+clock nets named like their buffers (fixed in f3dc0a8), the tenth's sign-off
+was cut off by the machine's shutdown, and the eleventh was stopped in its
+first repair round for the twelfth.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed, and 25
 under the release bars. The hand-off notes and the metal-only ECO document
 describe release 1.0's database. Since 91d6e49 the flow has changed only in
 the clock tree (flow/cts.tcl, flow/clock_balance.tcl) and in the repair rounds
-(flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk); no RTL,
-constraint or bench file changed.
+(flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in
+`read_corner_spef` (flow/common.tcl), and in the bench's clock generator
+(tb/carillon_exc_tb.sv, 6a8aeb7, the same clocks from two initial blocks in
+place of a fork); no RTL or constraint file changed.
 
 Open after the twelfth pass: setup at the slow corner (-0.611 ns) and the
-routing `tool:` row, each a row of `signoff/pending` with its cause; the
-standby power check, whose gate-level bench build stops on a Verilator
-internal error with this netlist (cause not found), so the standby share and
-`make analyses-test` fail too and `make signoff` exits with status 2.
+routing `tool:` row, each a row of `signoff/pending` with its cause. The
+twelfth pass's standby check stopped on a Verilator internal error, so its
+standby share and `make analyses-test` failed and `make signoff` exited with
+status 2; with 6a8aeb7's bench the same netlist passes `run_standby.sh`
+(runs/thirteenth_route.rst). No full pass of 6a8aeb7 or later has finished.
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -86,7 +98,7 @@ derates and 0.25 ns uncertainty unless named.
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench, sixth pass |
 | standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 48,351 final in the twelfth pass | runs/twelfth_route.rst |
 | static IR drop | at most 1.6% per rail at the workload's power | twelfth pass: sign-off ir passes; `make analyses` reads 0.261% VDD and 0.279% VSS at 58.1 mW, and 0.326% and 0.349% at 1.25 times it, pass | sign-off and `make analyses`, twelfth pass |
-| standby power | standard cells at most 15% of full load | twelfth pass: not measured, the gate-level bench build stopped on a Verilator internal error (V3Localize) with SAIF tracing, twice; eighth pass 10.70% (4.670 of 43.634 mW), pass | `make gate-standby` |
+| standby power | standard cells at most 15% of full load | twelfth pass: not measured in the pass, the gate-level bench build stopped on a Verilator internal error (V3Localize) with SAIF tracing, twice; the twelfth pass's netlist with 6a8aeb7's bench: 11.14% (4.962 of 44.558 mW), pass (runs/thirteenth_route.rst); eighth pass 10.70% (4.670 of 43.634 mW), pass | `make gate-standby` |
 | spare cells | a group within 150 um of every site | twelfth pass: 128.8 um, 136 groups | `make layout-checks`, twelfth pass |
 | decap | at least half of the filler area | twelfth pass: 84.9% | `make layout-checks`, twelfth pass |
 | final GDS | no antenna, density, DRC or LVS error | twelfth pass: sign-off antenna passes; LVS and DRC pass; 0 router violations; the stricter antenna deck passes (26 markers, none above 1.1 times its rule) | runs/twelfth_route.rst |
