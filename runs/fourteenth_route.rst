@@ -81,6 +81,9 @@ Round 1 was run again from the pass's routed database (build t14r1, 6
 threads) with `-setup_margin 0.5` added to the round's
 `repair_timing -hold`. The hold repair's log was the same as the pass's
 (1,926 endpoints, from -0.516 ns, 160 hold buffers), so the margin did not
-change what it inserted; the change is not in the flow. The replay's
-routing had not ended when this record was committed, and its functional
-setup was not read.
+change what it inserted; the change is not in the flow. Its routing ended
+with 0 violations, and read with the functional constraints on its
+extraction (slow corner) functional setup was -1.00 ns (tns -2.34) on the
+same path, `u_frame_2.read_data[47]` to `u_frame_2.u_collar.bist_fail`,
+behind a hold buffer that drives 0.114 pF at 0.72 ns of slew (`hold11940`).
+The first round's result therefore repeats from the same routed database.

@@ -498,11 +498,11 @@ folder.
      - not read
      - Fourteenth route
    * - round 1 again with `-setup_margin 0.5` on the hold repair, from the fourteenth pass's routed database, 6 threads (build t14r1)
-     - repair round 1, its routing not ended when recorded
-     - not read (the hold repair inserted the same 160 hold buffers as the pass's round)
-     - not read
+     - repair round 1, routed
+     - -1.00 after the round (functional constraints, its extraction; the same BIST collar path; the hold repair inserted the same 160 hold buffers as the pass's round)
+     - -2.34
      - not read
      - 0
-     - not read
+     - 0 router
      - not read
      - Fourteenth route
