@@ -86,10 +86,12 @@ if {$mode eq "shift"} {
   # (RSZ-0075), and once more on what it leaves. The margin of 0.5 ns keeps a slow edge off paths
   # that a later round can still push over: in the twelfth pass the last, shift round's fanout
   # repair put an sg13g2_buf_1 on u_xform_engine.bank_write_data[116]'s path at +0.145 ns, past
-  # an sg13g2_nand4_1 at 2.12 ns of slew, and the endpoint closed at -0.611 ns.
-  buffer_slow_drivers $tag 0.5 0.8
+  # an sg13g2_nand4_1 at 2.12 ns of slew, and the endpoint closed at -0.611 ns. Hold cells
+  # count from 0.3 ns of slew, the routed wire on their output having outgrown the hold repair's
+  # estimate (flow/eco_common.tcl, buffer_slow_drivers).
+  buffer_slow_drivers $tag 0.5 0.8 0.3
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
-  if {[buffer_slow_drivers $tag 0.5 0.8] > 0} {
+  if {[buffer_slow_drivers $tag 0.5 0.8 0.3] > 0} {
     repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
   }
   skew_clock_gates $tag 0.15 1.0

@@ -1165,15 +1165,32 @@ proc release_functional_nets {held} {
 # corner from -2.92 ns (tns -51.1) to +0.02 ns, with the new nets estimated from placement; the
 # transform gate _50354_'s enable, behind an sg13g2_a22oi_1 with 0.170 pF at 1.60 ns and an
 # sg13g2_o21ai_1 with 0.158 pF at 2.36 ns, went from -2.013 to +0.596 ns.
-proc buffer_slow_drivers {tag margin slew_limit} {
+#
+# A hold cell (sg13g2_dlygate*) has one drive strength too, and the delay that the hold repair
+# reckoned with grows with the wire that the round's routing gives its output. In the fourteenth
+# pass's first round the hold repair put five sg13g2_dlygate4sd3_1 cells on the compare path of
+# u_frame_2's BIST collar with the worst setup slack at +0.20 ns in its own view, with the new nets
+# estimated from placement; routed next to the macro's pin edge, three of their output nets
+# took 0.078 to 0.111 pF (0.51 to 0.70 ns of slew, 0.96 to 1.23 ns of delay against about 0.75
+# unloaded), and the extracted round read -0.97 ns there. A replay of a functional round on that
+# database with hold cells left out of this step ended at -0.174 ns on the same path, through the
+# same three cells. With HOLD_SLEW_LIMIT given, a hold cell on a path under the margin whose slew
+# is over that limit gets an sg13g2_buf_4 beside it that drives its net, so that the cell drives
+# the buffer's pin alone; the hold repair that follows in the round makes up any hold it loses.
+proc buffer_slow_drivers {tag margin slew_limit {hold_slew_limit ""}} {
   set chosen [dict create]
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isPad] || [$master getType] ne "CORE"} continue
     set ref [$master getName]
+    set limit $slew_limit
+    if {[string match sg13g2_dlygate* $ref]} {
+      if {$hold_slew_limit eq "" || [string match clock_* [$inst getName]]} continue
+      set limit $hold_slew_limit
+    }
     if {[string match sg13g2_buf_4 $ref] || [string match sg13g2_buf_8 $ref] || [string match sg13g2_buf_16 $ref] \
-          || [string match sg13g2_dlygate* $ref] || [string match sg13g2_*lgcp_* $ref] \
+          || [string match sg13g2_*lgcp_* $ref] \
           || [string match sg13g2_antenna* $ref] || [string match sg13g2_fill* $ref] || [string match sg13g2_decap* $ref] \
           || [string match sg13g2_tie* $ref] || [string match clock_* [$inst getName]]} continue
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -1182,7 +1199,7 @@ proc buffer_slow_drivers {tag margin slew_limit} {
       set slack [get_property $pin slack_max]
       set slew [get_property $pin slew_max]
       if {$slack eq "" || $slew eq "" || abs($slack) > 1e6} continue
-      if {$slack >= $margin || $slew <= $slew_limit} continue
+      if {$slack >= $margin || $slew <= $limit} continue
       dict set chosen [$net getName] [list $inst $ref $slack $slew $cell]
     }
   }
