@@ -75,6 +75,13 @@ if {$mode eq "shift" && $round == 2} {
   balance_test_clocks $tag
 }
 
+# The resizer builds a net's buffer tree from its detailed wire when it has one, and stops when the
+# wire misses one of the net's pins (RSZ-0074): the fifteenth pass stopped so in its third round's
+# second electrical repair, on _02981_, one of the two nets that the round's macro-input diodes had
+# just joined. Ahead of each repair, every net on a cell that is new, moved or resized since the
+# round's start loses its wire (unroute_touched_nets, which the round's routing runs anyway), so
+# that the resizer estimates it from placement.
+drop_stale_wires $before
 repair_design -max_wire_length $max_wire_length
 buffer_overloaded_drivers $tag
 if {$mode eq "shift"} {
@@ -90,8 +97,10 @@ if {$mode eq "shift"} {
   # count from 0.3 ns of slew, the routed wire on their output having outgrown the hold repair's
   # estimate (flow/eco_common.tcl, buffer_slow_drivers).
   buffer_slow_drivers $tag 0.5 0.8 0.3
+  drop_stale_wires $before
   repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
   if {[buffer_slow_drivers $tag 0.5 0.8 0.3] > 0} {
+    drop_stale_wires $before
     repair_timing -setup -setup_margin 0.0 -skip_last_gasp -max_utilization 72
   }
   skew_clock_gates $tag 0.15 1.0
@@ -108,6 +117,7 @@ if {$mode eq "shift"} {
   # ahead of the hold repair, so that it sees their final size; once more after the second repair
   strengthen_repair_buffers $tag $before $build_dir/${input}_func_critical.txt 0
 }
+drop_stale_wires $before
 repair_timing -hold -hold_margin 0.1 -max_utilization 72 -max_buffer_percent 10
 release_functional_nets $held
 diode_macro_inputs $tag 150
@@ -117,6 +127,7 @@ diode_macro_inputs $tag 150
 # corner, and 313 fF at the typical one. A second repair, with 10% of margin on slew and
 # capacitance, follows them.
 set before_second [snapshot_cells]
+drop_stale_wires $before
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 # The repairs' new one- and two-unit buffers on functionally critical nets become sg13g2_buf_4
 # (flow/eco_common.tcl, strengthen_repair_buffers): a shift round's, from the round's start, on

@@ -31,6 +31,11 @@ proc unroute_touched_nets {before} {
   return [list [dict size $touched] $removed]
 }
 
+proc drop_stale_wires {before} {
+  lassign [unroute_touched_nets $before] touched removed
+  puts "stale wires: $removed of $touched nets on new, moved or resized cells lost their wires"
+}
+
 # The detailed router can stop on a pin that it finds no access point for (DRT-1231), on a net that
 # the round did not touch, as in the second round of the fifth pass's trial. That net loses its
 # wires and the route starts again.
