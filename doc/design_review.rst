@@ -76,7 +76,7 @@ and the cycle schedule.
      - A BIST read was timed from `A_BIST_CLK` although the read arc starts at `A_CLK`.
      - medium
      - Each macro's clock pins share one net from its own branch, which runs in `bist` mode.
-     - bench `bist`; BIST simulation on the final netlist (`make gate-bist`): all 11 macros pass on the second routed database and on the fourth pass; sign-off timing in `bist` mode on the fourth pass: setup misses on the same mapper path as in func, and hold misses by 0.030 ns at fast on the frame 2 collar (runs/fourth_route.rst); in the fifth pass `bist` hold is met and setup misses by 0.131 ns on a lockup latch path, and the netlist BIST simulation passes on the renamed copy (runs/fifth_route.rst); in the sixth pass `bist` setup misses by 0.562 ns on the frame macros' read paths and hold by 0.006 ns at fast on two endpoints, and the netlist BIST simulation passes (runs/sixth_route.rst); in the eighth pass `bist` hold is met, setup misses by 2.005 ns on the frame read gate's enable and the netlist BIST simulation passes (runs/eighth_route.rst); in the twelfth pass `bist` hold is met, setup misses by 0.611 ns on the transform write-data paths behind the projection write enable, and the netlist BIST simulation passes (runs/twelfth_route.rst)
+     - bench `bist`; BIST simulation on the final netlist (`make gate-bist`): all 11 macros pass on the second routed database and on the fourth pass; sign-off timing in `bist` mode on the fourth pass: setup misses on the same mapper path as in func, and hold misses by 0.030 ns at fast on the frame 2 collar (runs/fourth_route.rst); in the fifth pass `bist` hold is met and setup misses by 0.131 ns on a lockup latch path, and the netlist BIST simulation passes on the renamed copy (runs/fifth_route.rst); in the sixth pass `bist` setup misses by 0.562 ns on the frame macros' read paths and hold by 0.006 ns at fast on two endpoints, and the netlist BIST simulation passes (runs/sixth_route.rst); in the eighth pass `bist` hold is met, setup misses by 2.005 ns on the frame read gate's enable and the netlist BIST simulation passes (runs/eighth_route.rst); in the twelfth pass `bist` hold is met, setup misses by 0.611 ns on the transform write-data paths behind the projection write enable, and the netlist BIST simulation passes (runs/twelfth_route.rst); with the fifteenth pass's rounds 3 and 4 replayed on commit 4b7c0cc (build t18c, a partial sign-off run of slack, clocks and electrical, not a clean pass) `bist` setup and hold are met, and no netlist simulation was run on that database (runs/fifteenth_route.rst)
    * - R12
      - A 200 um spare-cell grid left sites 160 um from the nearest group.
      - medium

@@ -87,3 +87,65 @@ extraction (slow corner) functional setup was -1.00 ns (tns -2.34) on the
 same path, `u_frame_2.read_data[47]` to `u_frame_2.u_collar.bist_fail`,
 behind a hold buffer that drives 0.114 pF at 0.72 ns of slew (`hold11940`).
 The first round's result therefore repeats from the same routed database.
+
+Round 3 on the first round's database
+-------------------------------------
+
+A functional round was run as round 3 on the pass's first-round database
+and its extraction (8_eco_1, skipping the shift round 2), at 4 threads, once
+with the flow of commit 77651c2 (build t18r3) and once with commit 2bd3cf6
+(build t18r3b), whose slow-driver step also takes hold cells
+(`sg13g2_dlygate*`) over 0.3 ns of slew on paths under its 0.5 ns setup
+margin. Each round's database was extracted (flow/extract.tcl) and read with
+the functional constraints at the slow corner in a separate OpenSTA session
+(both corners loaded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Slow drivers given an `sg13g2_buf_4`
+     - Setup repair after them (round's view)
+     - Hold buffers
+     - Routing
+     - Functional setup, extracted
+   * - t18r3 (77651c2)
+     - 3 (`_49831_`, `_50067_`, `_38867_`; no hold cell)
+     - 2 endpoints from -0.272 ns, met at +0.011 ns
+     - 63 for 58 endpoints
+     - 0 violations
+     - -0.174 ns (tns -0.17), `u_frame_2.read_data[47]` to `u_frame_2.u_collar.bist_fail`, through the same `hold11942`, `hold11944` and `hold11946` at 0.111, 0.085 and 0.078 pF
+   * - t18r3b (2bd3cf6)
+     - 6: the same 3 and the hold cells `hold11942`, `hold11944`, `hold11946` (0.50 to 0.70 ns of slew, setup slack -0.966 ns)
+     - 1 endpoint, repaired
+     - 63
+     - 0 violations
+     - +0.17 ns (tns 0), `u_symbol_0.u_collar.expect_pending` to `u_symbol_0.u_collar.bist_fail`
+
+So a functional round repairs most of what the first round's hold cells cost
+(-0.97 to -0.174 ns) with 77651c2, and with 2bd3cf6 it meets functional
+setup on this database. Neither replay runs the shift round 2 that the flow
+puts between them.
+
+Why the first round needs so much hold repair
+---------------------------------------------
+
+Read on the pass's routed database (8_route and its extraction, functional
+constraints, a separate OpenSTA session with both corners), 1,910 endpoints
+had hold slack under 0.1 ns at the fast corner before any repair round.
+The worst of the BIST collar's, `u_frame_0.u_collar.bist_fail` from
+`u_frame_0.read_data[29]`, misses by 0.210 ns: at the fast corner the
+capture register's clock arrives 0.69 ns after the launch register's
+(3.345 against 2.656 ns), where at the slow corner the difference is
+0.23 ns. The two clocks part at the root buffer: the launch register sits
+under the frame read gate's branch (`clock_gates_2`, a synthesis clock gate
+and four balancing delay cells), the capture register under the BIST gate's
+branch, whose path has 0.56 ns of wire delay at the fast corner on the net
+from `clkbuf_1_1_2_clock_split_7_7254` (an `sg13g2_buf_8`) to its region
+buffer. The balancing (flow/clock_balance.tcl) matches the groups' mean
+arrivals at the slow corner only, and wire delay shrinks less from the slow to
+the fast corner than the delay cells' and buffers' delays, so the groups
+drift apart at the fast corner. On the same database, 49 clock nets of the
+tree carried more than 0.25 pF at the slow corner, the largest 0.927 pF
+(`clknet_1_0_2_clock_split_3_7250`, an `sg13g2_buf_8` with 8 loads). This
+is read from the database, not yet acted on in the flow.

@@ -506,3 +506,39 @@ folder.
      - 0 router
      - not read
      - Fourteenth route
+   * - a functional round as round 3 on the fourteenth pass's first-round database, with 77651c2, 4 threads (build t18r3)
+     - repair round 3, routed
+     - -0.174 after the round (functional constraints, its extraction; the BIST collar path of round 1, through three of its hold cells)
+     - -0.17
+     - not read
+     - 0
+     - 0 router
+     - not read
+     - Fourteenth route
+   * - the same with hold cells in the slow-driver step (2bd3cf6), 4 threads (build t18r3b)
+     - repair round 3, routed
+     - +0.17 after the round (functional constraints, its extraction)
+     - 0.00
+     - not read
+     - 0
+     - 0 router
+     - not read
+     - Fourteenth route
+   * - fifteenth pass: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 77651c2, 8 threads
+     - third repair round; stopped there on RSZ-0074 in the second electrical repair
+     - -2.312 at global route (flow); met before the third round (flow)
+     - -5.89 at global route (flow)
+     - +0.033 before the third round (flow)
+     - 0
+     - 0 router after route and rounds 1 and 2
+     - 858,496 after round 2 (flow)
+     - Fifteenth route
+   * - rounds 3 and 4 again with 4b7c0cc from the fifteenth pass's second-round database, then finish, GDS and a partial sign-off run (slack, clocks, electrical), 8 threads (build t18c)
+     - finish stage and GDS; partial sign-off
+     - 0 at slow (sign-off, a lockup latch that borrows; +0.791 typical, +0.802 fast); met after rounds 3 and 4 (functional constraints, extraction)
+     - 0 (sign-off)
+     - +0.046 (sign-off, shift, slow)
+     - 0
+     - 0 router
+     - 859,153 (flow)
+     - Fifteenth route

@@ -35,23 +35,36 @@ corner was -0.611 ns at 14 endpoints, all behind
 repair put an `sg13g2_buf_1` into that enable's fanout tree on a path that
 the round before had met at +0.145 ns.
 
-Two later passes did not finish. The thirteenth (runs/thirteenth_route.rst,
+Three later passes did not finish. The thirteenth (runs/thirteenth_route.rst,
 commit b91a7a3) was stopped in its first repair round for the fourteenth.
-The fourteenth (runs/fourteenth_route.rst, commit 6a8aeb7, `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone) stopped in its second repair round,
-when a separate timing session on its first-round database rewrote a scaled
-SPEF copy that the round was reading; `read_corner_spef` now writes a copy for
-each session. Its first round left functional setup at -0.97 ns, behind five
-of that round's own hold buffers on a BIST collar's compare path. Commit
-6a8aeb7 makes the repairs' new one- and two-unit buffers on functionally
-critical nets `sg13g2_buf_4` (a replay of the twelfth pass's rounds 3 and 4
-then met functional setup, +0.040 ns, against -0.047 ns without it), and
-gives the bench's host clock an initial block of its own, with which the
-gate-level standby bench built on the twelfth pass's netlist and measured
-11.14% (pass). The ninth pass (f78c3d2) failed its netlist checks on macro
-clock nets named like their buffers (fixed in f3dc0a8), the tenth's sign-off
-was cut off by the machine's shutdown, and the eleventh was stopped in its
-first repair round for the twelfth.
+The fourteenth (runs/fourteenth_route.rst, commit 6a8aeb7) stopped in its
+second repair round, when a separate timing session rewrote a scaled SPEF
+copy that the round was reading (`read_corner_spef` now writes a copy for
+each session, 4e29fed); its first round left functional setup at -0.97 ns,
+behind five of that round's own hold cells on a BIST collar's compare path,
+whose routed output nets outgrew the hold repair's estimate. The fifteenth
+(runs/fifteenth_route.rst, commit 77651c2, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone) met every functional endpoint in the
+flow's view after two repair rounds, and stopped in its third on a resizer
+error (RSZ-0074) on a net that the round's macro-input diodes had just
+joined, whose detailed wire missed the new pin.
+
+Two flow changes follow from them. Commit 2bd3cf6 lets the functional
+rounds' slow-driver step give hold cells over 0.3 ns of slew an
+`sg13g2_buf_4` (a functional round replayed on the fourteenth pass's
+first-round database then met functional setup at +0.17 ns, against
+-0.174 ns without it), and commit 4b7c0cc takes the wire off every net on a
+new, moved or resized cell ahead of each repair, so that the resizer
+estimates such nets from placement. With both, the fifteenth pass's rounds 3
+and 4 ran again from its second-round database (build t18c), through the
+finish stage and the GDS, and a partial sign-off run on that database
+(`--only slack,clocks,electrical`) passed every setup, hold, recovery,
+removal and pulse-width item in all three modes and corners (setup at slow
+0 ns at a lockup latch that borrows, +0.791 ns at typical; hold +0.046 ns),
+clocks and electrical. Its one failing item was the pending row for setup,
+under which nothing failed, and that row is removed. This database was not
+made by a clean pass, and DRC, LVS, the benches and the project's checks
+were not run on it: no full pass of 4b7c0cc has finished yet.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed, and 25
@@ -64,11 +77,14 @@ the clock tree (flow/cts.tcl, flow/clock_balance.tcl) and in the repair rounds
 place of a fork); no RTL or constraint file changed.
 
 Open after the twelfth pass: setup at the slow corner (-0.611 ns) and the
-routing `tool:` row, each a row of `signoff/pending` with its cause. The
+routing `tool:` row. The setup row of `signoff/pending` is removed after the
+replayed fifteenth pass met setup at sign-off; until a clean pass of
+4b7c0cc or later reports, setup stands at the twelfth pass's -0.611 ns. The
+routing `tool:` row stays. The
 twelfth pass's standby check stopped on a Verilator internal error, so its
 standby share and `make analyses-test` failed and `make signoff` exited with
 status 2; with 6a8aeb7's bench the same netlist passes `run_standby.sh`
-(runs/thirteenth_route.rst). No full pass of 6a8aeb7 or later has finished.
+(runs/thirteenth_route.rst).
 
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
@@ -88,7 +104,7 @@ derates and 0.25 ns uncertainty unless named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | twelfth pass, sign-off: -0.611 ns, 14 of 13,256 endpoints (tns -3.722 ns), all behind u_projection.projection_write_enable, func and bist; output setup met; met at typical (+0.654) and fast (+0.707); recovery met. Tenth pass -0.231 ns at 3, eighth -2.005 ns at 5 | runs/twelfth_route.rst |
+| setup, slow corner | WNS >= 0 on the routed layout | twelfth pass, sign-off: -0.611 ns, 14 of 13,256 endpoints (tns -3.722 ns), all behind u_projection.projection_write_enable, func and bist; output setup met; met at typical (+0.654) and fast (+0.707); recovery met. Tenth pass -0.231 ns at 3, eighth -2.005 ns at 5. The fifteenth pass's rounds 3 and 4 replayed with 4b7c0cc (build t18c, not a clean pass), partial sign-off run: met in every mode and corner, 0 ns at slow at a lockup latch that borrows, +0.791 ns at typical | runs/twelfth_route.rst, runs/fifteenth_route.rst |
 | hold, every corner and mode | >= 0 with 50 ps uncertainty | twelfth pass, sign-off: met in every mode and corner, worst +0.069 ns at typical | runs/twelfth_route.rst |
 | clock-pin slew | at most 150 ps at typical | twelfth pass: sign-off clocks passed on every item but the stale port skew row; the flow's clock report puts every register clock pin under 150 ps at typical, and 59 synthesis clock-gate clock pins over it (worst 362 ps) | runs/twelfth_route.rst |
 | port skew | within the port budgets | twelfth pass: sign-off met in every mode, shift included (the flow reads the shift arrivals at most 0.89 ns from their mean at slow, against 1.2); the eighth pass failed shift at 1.937 ns | runs/twelfth_route.rst |
