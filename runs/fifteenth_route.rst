@@ -135,7 +135,22 @@ has 48,158 cells at 60.8% utilization; mean clock insertion 6.775 ns slow,
 4.227 ns typical, 2.804 ns fast (flow/reports/final_clock_*.rpt of build
 t18c).
 
-The routing, antenna, LVS, placement, power and IR checks were started on
-the same database in another partial run; what of it had reported when
-this record was written is below. DRC, the benches, mutants, gate-level
-runs and the project's checks were not run on it.
+A second partial run on the same database, `--only
+routing,antenna,lvs,placement,power,ir` with an `--out` of its own (13:14 to
+13:42 UTC), ended SIGNOFF PARTIAL with 5 passed and routing open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Replayed fifteenth pass (build t18c)
+   * - placement, antenna, lvs (24 of 24 items), ir (2 of 2)
+     - pass
+   * - power
+     - pass, 5 of 5 items, 73.06 mW (the run also ran the bench and coverage for the activity, both passing)
+   * - routing
+     - open, 5 of 6 items: the top-layer `tool:` row, tried again with signoff 1.6d, counts the same 40 bond-pad TopMetal2 nets
+
+DRC, mutants, the gate-level and equivalence checks, the record and the
+project's own checks (standby, scan and BIST on the netlist, four-state,
+layout checks, the stricter antenna deck) were not run on this database.

@@ -62,8 +62,10 @@ finish stage and the GDS, and a partial sign-off run on that database
 removal and pulse-width item in all three modes and corners (setup at slow
 0 ns at a lockup latch that borrows, +0.791 ns at typical; hold +0.046 ns),
 clocks and electrical. Its one failing item was the pending row for setup,
-under which nothing failed, and that row is removed. This database was not
-made by a clean pass, and DRC, LVS, the benches and the project's checks
+under which nothing failed, and that row is removed. A second partial run on
+the same database passed placement, antenna, LVS, power (73.06 mW) and IR,
+with routing open on its `tool:` row only. This database was not made by a
+clean pass, and DRC, mutants, the gate-level checks and the project's checks
 were not run on it: no full pass of 4b7c0cc has finished yet.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
