@@ -317,10 +317,12 @@ one of the sign-off runs and does not count for the mutant check.
 The following survivors remain misses:
 
 * `rtl/clock_gate.sv:8`, the test enable of the transform branch gate stuck
-  at 0. It acts only while `scan_en` is high. Whenever that gate is closed in
-  functional operation the transform branch is also held in reset, and in
-  test mode no loop can run, so no pin shows it. The scan shift simulation of
-  the netlist covers the test enable of every gate.
+  at 0. With `scan_en` low the mutant is the RTL. The modes of the
+  specification raise `scan_en` only in shift, with `test_mode` at 1, where
+  the netlist shifts its scan chains, which the RTL does not contain, and the
+  interface specification specifies nothing more for test mode. No pin value
+  with `scan_en` high therefore follows from the specifications. The scan
+  shift simulation of the netlist covers the test enable of every gate.
 * `rtl/mapper.sv:93`, `coded_valid` taken as high on the arrival of a coded
   word. The frame buffer answers every mapper read exactly four cycles later,
   which an assertion in the mapper checks, and refuses reads only while BIST
