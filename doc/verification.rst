@@ -295,6 +295,15 @@ build folder of its own.
    * - `rtl/envelope.sv:306`, `stage_valid[5]` stuck at 1 in the copy-out done
      - `workload`, `frames`
      - pass, not caught
+   * - `rtl/host_fifo.sv:70`, the FIFO storage without its reset
+     - all twelve
+     - pass, not caught
+   * - `rtl/mapper.sv:93`, `coded_valid` stuck at 1 in the arrival term, with the mapper's assertion removed as the mutant check simulates it
+     - all twelve
+     - pass, not caught
+   * - `rtl/envelope.sv:348`, `stage_valid[5]` stuck at 1 in the copy-out done
+     - all twelve
+     - pass, not caught
 
 The first three rows follow from behaviour that the specifications now settle.
 A register written in test mode is kept when `test_mode` falls without a
@@ -314,8 +323,38 @@ through the functional pins or the BIST pins, which the specification rules
 out. It reaches inside the design, so it is not
 one of the sign-off runs and does not count for the mutant check.
 
+The last three rows were made for the survivors of a later mutant check, which
+also drew `rtl/host_fifo.sv:70`. Each copy was built with the bench in a
+folder of its own and run with all twelve runs, and every run passed on every
+copy. No check was added for them, because no input that the specifications
+allow makes the pins of such a copy differ from those of the RTL, for the
+reasons given below.
+
+The conditions that those reasons rely on were also checked in one more copy
+of the RTL, unchanged except for checks added in the copy, with all twelve
+runs. Each of the 854,279 loads of the FIFO took a slot written since the last
+reset of the `host_clk` side, the mapper's assertion held at each of its 351
+arrivals, and no cycle had `copy_mode` set and `copy_count` at 1,023 with
+`stage_valid[5]` low, over 35 copy-outs. Every run passed.
+
 The following survivors remain misses:
 
+* `rtl/host_fifo.sv:70`, the FIFO storage without its reset. The write side
+  writes a slot at the same edge of `host_clk` that advances its pointer, and
+  the read side loads a slot only while the Gray write pointer that it has
+  synchronized is ahead of its own, so a slot is always written before it is
+  read. Every reset of the write side also resets the read side at the same
+  moment. `rst_n` clears both, and the soft reset sets `soft_host_q` and
+  `soft_hold_q` at the same edge, which clear the `host_clk` side and the
+  datapath asynchronously. In test mode both sides take `rst_n` directly. The
+  read side leaves reset only after the write side, and `host_ready` stays low
+  until the read side's alive flag has crossed, so nothing is written while
+  the read side is in reset. Both pointers therefore leave every reset at
+  zero, and a slot that still holds an entry from before the reset is written
+  again before the read pointer reaches it. The cleared contents never reach
+  `entry_q` or any output. The copy passes `reset_host`, `reset_soft` and
+  `reset_both`, which reset the die with nibbles in flight or a full FIFO and
+  check that no stale entry aligns the frame.
 * `rtl/clock_gate.sv:8`, the test enable of the transform branch gate stuck
   at 0. With `scan_en` low the mutant is the RTL. The modes of the
   specification raise `scan_en` only in shift, with `test_mode` at 1, where
@@ -324,18 +363,35 @@ The following survivors remain misses:
   with `scan_en` high therefore follows from the specifications. The scan
   shift simulation of the netlist covers the test enable of every gate.
 * `rtl/mapper.sv:93`, `coded_valid` taken as high on the arrival of a coded
-  word. The frame buffer answers every mapper read exactly four cycles later,
-  which an assertion in the mapper checks, and refuses reads only while BIST
-  runs, when no loop runs.
+  word. The mutation acts only in a cycle with `pending[3]` high and
+  `coded_valid` low. A mapper read passes the frame buffer's request register
+  and three registers of its read pipeline and returns exactly four cycles
+  later, unless BIST refuses it, the frame read branch is stopped or the frame
+  buffer is reset. BIST starts only in standby, where the mapper is held in
+  reset, and no loop starts while it runs. The frame read branch is open
+  whenever `RUN` is set or the timer is out of standby, and closes only eight
+  cycles into standby, while the mapper runs only out of standby. Every reset
+  of the frame buffer also resets the mapper. The assertion in the mapper
+  checks this condition in every run, and it never fires on the RTL.
 * `rtl/xform_engine.sv:469`, the read enable of bank 2 stuck at 1. The bank
   also reads in cycles that request no lane data, and that data is never
   used, so only the macro pins and the power change. The bank port check
   catches it, but the sign-off runs stay at the pins of the die.
-* `rtl/envelope.sv:348` (line 306 in the fourth pass's RTL), `stage_valid[5]` stuck at 1 in the done term of the
-  copy-out. A copy with the mutation passes `workload` and `frames`, which
-  compare the output of every loop they run. An early done could only show as
-  an earlier fall of `LOOP_RUNNING`, whose cycle the specification leaves
-  open. Its effect was not traced further.
+* `rtl/envelope.sv:348` (line 306 in the fourth pass's RTL), `stage_valid[5]`
+  stuck at 1 in the done term of the copy-out. The term then fires whenever
+  `copy_mode` is set and `copy_count` is at 1,023 (`COUNTS - 1` with one
+  butterfly unit). `copy_count` advances only with `stage_valid[5]` in copy
+  mode and returns to 0 with the last sample of the sweep. A copy-out reads
+  for exactly 1,024 consecutive cycles and has no second sweep, so
+  `stage_valid[5]` is high for exactly 1,024 consecutive cycles, starting with
+  `copy_count` at 0. The count is therefore at 1,023 only in the cycle of the
+  last sample, where `stage_valid[5]` is high anyway, and a loop start or a
+  reset of the transform branch clears the count and the stage pipeline
+  together. The done pulse therefore comes in the same cycle as in the RTL and
+  is never early, so the last copy-out write, the fall of `LOOP_RUNNING` and
+  the data seen by the next loop are unchanged. The mutant changes no register
+  in any state that the design can reach, but the check's proof, which starts
+  from zeros, does not settle it within its time.
 * `rtl/mbist_collar.sv:53`, `bist_enable & bist_read` stuck at 1 in the
   collar of bank 0. The collar then enables the BIST read port in every BIST
   cycle whose address lies in the bank, also in write cycles, and compares only the reads that the
