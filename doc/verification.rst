@@ -354,7 +354,9 @@ The following survivors remain misses:
   again before the read pointer reaches it. The cleared contents never reach
   `entry_q` or any output. The copy passes `reset_host`, `reset_soft` and
   `reset_both`, which reset the die with nibbles in flight or a full FIFO and
-  check that no stale entry aligns the frame.
+  check that no stale entry aligns the frame. The run on the present RTL and
+  runs proved the mutant equivalent, while an earlier run of the check had
+  left it undecided and counted it as a survivor, at 26 of 30.
 * `rtl/clock_gate.sv:8`, the test enable of the transform branch gate stuck
   at 0. With `scan_en` low the mutant is the RTL. The modes of the
   specification raise `scan_en` only in shift, with `test_mode` at 1, where
@@ -399,7 +401,7 @@ The following survivors remain misses:
   bank port check catches it in `bist`, since the extra reads take the row
   that port B writes.
 
-.. list-table:: Mutant check, fourth pass, this run and the sixth pass
+.. list-table:: Mutant check, fourth pass, this run, the sixth pass and the present runs
    :header-rows: 1
 
    * - Run
@@ -418,6 +420,10 @@ The following survivors remain misses:
      - 27 of 30 (3 more proved equivalent)
      - 18 of 20
      - `clock_gate.sv:8`, `mapper.sv:93`, `xform_engine.sv:469`; `envelope.sv:348`, `mbist_collar.sv:53`
+   * - present RTL and runs
+     - 27 of 30 (3 more proved equivalent, `host_fifo.sv:70` among them)
+     - 18 of 20
+     - `clock_gate.sv:8`, `mapper.sv:93`, `xform_engine.sv:469`; `envelope.sv:348`, `mbist_collar.sv:53`
 
 The run was `signoff run signoff/carillon_exc.toml --only lock,design,bench,mutants`
 at three jobs, which took 13 minutes. Lock, design and bench passed. The
@@ -429,6 +435,19 @@ list of pending items still holds a row for the first bar:
     all pass 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
     control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
     pending/all fail nothing fails under the pending row carillon_exc:mutants:all: remove the row
+
+The run on the present RTL and runs was `signoff run signoff/carillon_exc.toml
+--only design,bench,coverage,mutants` at four jobs, which took 22 minutes on a
+machine shared with a flow run. Design, bench, coverage and mutants passed:
+
+::
+
+    all 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+    control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Its twelve runs took 26.8 s together, `timer` the longest at 8.2 s, and
+coverage gave the same 2,439 of 2,453 lines and 1,154 of 1,163 branches as
+below.
 
 A separate coverage run gave 99.4% of lines (2,377 of 2,391) and 99.2% of
 branches (1,117 of 1,126). With the present twelve runs, on the RTL with the region
