@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/report.tcl
 source $flow_dir/clock_report.tcl
 source $flow_dir/eco_common.tcl
+source $flow_dir/clock_balance.tcl
 
 # One round of repair on the extracted routed database, in the mode that flow/physical.mk names.
 # The rounds alternate between the functional and the shift constraints until neither finds work.
@@ -105,6 +106,7 @@ if {$mode eq "shift"} {
   }
   skew_clock_gates $tag 0.15 1.0
   balance_port_registers $tag 0.15
+  balance_shift_port_groups $tag 0.4
 }
 
 # With both corners in one session the fast corner's hold read up to 30 ps better than sign-off's

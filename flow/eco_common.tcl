@@ -943,6 +943,73 @@ proc balance_port_registers {tag margin} {
   return $count
 }
 
+# In shift every scan register is a port register, held to 1.2 ns of the mean. A group of
+# registers that the repairs left earlier than that, less the margin, gets a delay chain at its root
+# (the nearest clock gate or region buffer above it), as long as its latest register and the setup
+# slack of the paths that its registers launch allow. Only groups with no group below them are
+# delayed. The sixteenth pass ended with the 64 read-data registers of frame 0 behind their load
+# gate 1.33 ns before the shift mean at sign-off. Sign-off reads the early registers with the early
+# derate, about 0.26 ns before this view at 5.2 ns of insertion, which the margin covers.
+proc balance_shift_port_groups {tag margin} {
+  set steps {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.245 sg13g2_buf_8 0.10}
+  port_skew_measure
+  array set members {}
+  dict for {name entry} $::port_skew_registers {
+    lassign $entry pin limit
+    if {$limit != $::port_skew_shift} continue
+    set root [group_root [sta::sta_to_db_pin $pin]]
+    if {$root eq ""} continue
+    lappend members([$root getName]) $pin
+  }
+  set parents {}
+  foreach name [array names members] {
+    set input [clock_input [$::block findInst $name]]
+    if {$input eq "NULL"} continue
+    set above [group_root $input]
+    if {$above ne ""} {
+      dict set parents [$above getName] 1
+    }
+  }
+  set count 0
+  set groups 0
+  foreach name [lsort [array names members]] {
+    if {[dict exists $parents $name] || $name in $::branch_gates || [string match clock_trunk* $name]} continue
+    set arrivals [lmap pin $members($name) {get_property $pin arrival_max_rise}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set need [expr {$::port_skew_mean - ($::port_skew_shift - $margin) - $earliest}]
+    if {$need <= 0.05} continue
+    set room [expr {$::port_skew_mean + $::port_skew_shift - $margin - $latest}]
+    set allow 1e9
+    foreach pin $members($name) {
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if {$slack ne "" && abs($slack) < 1e6} {
+          set allow [expr {min($allow, $slack - 0.15)}]
+        }
+      }
+    }
+    set delay [expr {min($need, $room, $allow)}]
+    puts [format "%s: shift port group %s, %d registers from %.3f to %.3f ns, mean %.3f ns, need %.3f ns, room %.3f ns, launch allows %.3f ns, delay %.3f ns" \
+      $tag $name [llength $members($name)] $earliest $latest $::port_skew_mean $need $room $allow $delay]
+    if {$delay < 0.1} continue
+    set root [$::block findInst $name]
+    set net [[clock_output $root] getNet]
+    lassign [centre $root] x y
+    # named apart from the port registers' chains, which delay_register_clock tops up
+    foreach cell [lreverse [delay_steps $delay $steps]] {
+      set cell_name ${tag}_group_delay_${::port_delay_count}_
+      incr ::port_delay_count
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location [list $x [expr {$y + $::row_height}]] \
+        -buffer_name $cell_name -net_name $cell_name
+      incr count
+    }
+    incr groups
+  }
+  puts "$tag: $count delay cells at the roots of $groups shift port groups"
+  return $count
+}
+
 # A delay chain of its own ahead of a register's clock pin, an sg13g2_buf_8 at the pin and delay
 # cells ahead of it, or new delay cells ahead of the chain that an earlier round put there.
 proc delay_register_clock {tag pin delay steps} {
