@@ -542,3 +542,21 @@ folder.
      - 0 router
      - 859,153 (flow)
      - Fifteenth route
+   * - sixteenth pass: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 088145f, 8 threads
+     - sign-off run and the project's checks; SIGNOFF FAIL on shift port skew at slow (1.329 ns against 1.2)
+     - +0.147 (sign-off, every mode and corner met); -1.523 at global route (flow)
+     - 0 (sign-off)
+     - +0.048 (sign-off, shift, slow)
+     - 0
+     - 0 router, 0 DRC markers
+     - 864,596 (sign-off)
+     - Sixteenth route
+   * - rounds 3 and 4 again with the group delays (850edba) from the sixteenth pass's second-round database, then finish, GDS and a whole sign-off run, 6 threads (build t19r3)
+     - sign-off run, layout and gate-level checks; every sign-off item passed but the record, routing open on its `tool:` row
+     - +0.147 (sign-off)
+     - 0 (sign-off)
+     - +0.048 (sign-off, shift, slow)
+     - 0
+     - 0 router, 0 DRC markers
+     - 865,226 (sign-off)
+     - Sixteenth route
