@@ -333,6 +333,8 @@ typical, 0.455 ns at fast). Setup stayed at +0.147 ns at slow, hold at
 power, gate-level simulation and the mutants passed. The record check
 compared the run with runs/signoff.csv, which the sixteenth pass wrote, and
 failed on one figure, 1,518 excepted endpoints against 1,514, since the
-replay's netlist differs. On the same database `make layout-checks` and
-`make gate-checks` passed (standby 11.05%). This database was not made by a
+replay's netlist differs. On the same database `make layout-checks`,
+`make gate-checks` (standby 11.05%), `make four-state` and `make
+antenna-strict` (18 markers, none above 1.1 times its rule) passed; the
+hand-off views and the analyses were not made from it. This database was not made by a
 clean pass: no full pass of 850edba has run.

@@ -39,8 +39,8 @@ through the finish stage and the GDS, and a whole sign-off run on that
 database passed every item but the record, which compared it with the pass's
 own runs/signoff.csv and differs in one count (1,518 excepted endpoints
 against 1,514). The shift port skew read 0.885 ns there, with setup +0.147 ns
-and hold +0.048 ns, and the layout checks, the gate-level checks and the
-four-state run passed on it. This database was not made by a clean pass: no
+and hold +0.048 ns, and the layout checks, the gate-level checks, the
+four-state run and the stricter antenna deck passed on it. This database was not made by a clean pass: no
 full pass of 850edba has run yet.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
