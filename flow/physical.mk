@@ -3,7 +3,11 @@ PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route eco finish g
 PLACED_ODB := $(FLOW)/5_gplace.odb
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/common.tcl)
 PHYSICAL_LOGS := $(FLOW)/logs
-OPENROAD := openroad -no_init -exit
+# OpenROAD orders some of its work by memory address: two runs of the tree stage on the same
+# placed database, at the same thread count, legalized to different wire lengths and wrote
+# different databases. With address randomization off (setarch -R) the two runs wrote the same
+# database, so every stage runs that way and a pass repeats exactly on this machine.
+OPENROAD := setarch $(shell uname -m) -R openroad -no_init -exit
 
 export FLOW_BUILD := $(abspath $(FLOW))
 export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
