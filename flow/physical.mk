@@ -5,8 +5,10 @@ DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/common.tcl)
 PHYSICAL_LOGS := $(FLOW)/logs
 # OpenROAD orders some of its work by memory address: two runs of the tree stage on the same
 # placed database, at the same thread count, legalized to different wire lengths and wrote
-# different databases. With address randomization off (setarch -R) the two runs wrote the same
-# database, so every stage runs that way and a pass repeats exactly on this machine.
+# different databases. With address randomization off (setarch -R), two runs at 4 threads and two
+# at 8 wrote the same database as their twin, but a run from another shell environment at 8
+# threads wrote another one: a stage repeats exactly only with the same environment, checkout
+# path and thread count, as in a clean clone made the same way.
 OPENROAD := setarch $(shell uname -m) -R openroad -no_init -exit
 
 export FLOW_BUILD := $(abspath $(FLOW))
