@@ -11,10 +11,11 @@ of 56 pads.
 
 These notes give what chip integration and test need. The behaviour behind the
 pins is specified in the Carillon-EXC interface specification and the
-Carillon-EXC specification. Figures marked as sixth pass come from the
-database of release 1.0, built by the release run (run record Sixth route,
-commit 91d6e49), and from its sign-off run; `make handoff` regenerates them in
-the views.
+Carillon-EXC specification. Figures marked as eighteenth pass come from the
+database built by the eighteenth pass (run record Eighteenth route, commit
+16ed7ea), and from its sign-off run; `make handoff` regenerates them in the
+views. Release 1.0 (run record Sixth route, commit 91d6e49) is the last
+database named a release; the metal-only ECO document still describes it.
 
 Pins
 ----
@@ -193,7 +194,7 @@ the clock of the flop in front of it is low). No chain ends on the first stage
 of a synchronizer. Each lockup latch stands beside the flop that it feeds.
 The 136 flops of the spare-cell groups are on no chain.
 
-.. list-table:: Scan chains (sixth pass)
+.. list-table:: Scan chains (eighteenth pass)
    :header-rows: 1
 
    * - Chain
@@ -250,7 +251,7 @@ no at-speed capture.
 
 No stuck-at pattern set is delivered, since no ATPG tool was available to the
 project. The chains were shifted in a gate-level simulation of the final
-netlist (`make gate-scan`, sixth pass), which returned every chain's bits
+netlist (`make gate-scan`, eighteenth pass), which returned every chain's bits
 after its length in cycles. The scan description of the views lists every
 chain element in order and every lockup latch, traced in the database from
 each `scan_in` pad to its `scan_out` pad.
@@ -289,11 +290,11 @@ wait in the FIFO. A soft reset aborts a run and clears `BIST_DONE` and
 
 The march takes 5,120 cycles of operations. From the `BIST_START` write to the
 `STATUS` read that returned `BIST_DONE`, the gate-level run of `make
-gate-bist` on the sixth pass's final netlist counted 5,755 cycles of `clk`
+gate-bist` on the eighteenth pass's final netlist counted 5,755 cycles of `clk`
 (49.5 us at 116.28 MHz), with `STATUS` 0x00004000, `BIST_RESULT` 0 and every
 macro passing. The testbench reads `STATUS` over SPI in frames of about 2.4 us, so
 the count is an upper bound within one frame and its gap. The RTL testbench's `bist` run
-of the sixth pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
+of the eighteenth pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
 
 Views
 -----
@@ -313,7 +314,7 @@ view with its size and sha256, since the layout views are too large to commit.
    * - `views/carillon_exc.gds`, `.def`, `.v`
      - final layout, DEF and netlist as the flow wrote them, with the physical-only cells
    * - `views/carillon_exc_logical.gds`, `.def`, `.v`
-     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 47,006 of the 164,462 instances in the sixth pass (the kit has no tap cell), with the pads and bond pads kept
+     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 48,088 of the 164,451 instances in the eighteenth pass (the kit has no tap cell), with the pads and bond pads kept
    * - `spef/carillon_exc_CORNER.spef`
      - parasitics of the sign-off run at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
    * - `sdc/carillon_exc_MODE.sdc`
@@ -346,26 +347,26 @@ passes only when every script fails with its message.
 Sign-off state
 --------------
 
-Release 1.0 is not signed off. The sign-off run of its release run (sixth
-pass) ended with::
+The design is not signed off. The sign-off run of the eighteenth pass ended
+with::
 
-    SIGNOFF FAIL carillon_exc (not signed off): 24 passed; failed: slack,
-    clocks, electrical, record; open: routing, antenna; not applicable:
-    frozen, rebuilt, levels, faults
+    SIGNOFF OPEN carillon_exc (not signed off): 28 passed; open: routing;
+    not applicable: frozen, rebuilt, levels, faults, record
 
-These checks passed: lock, design, size, structure, equivalence with the
-synthesized netlist and with the RTL, placement, clock-domain crossings, the
-RTL testbench and its coverage, mutants, gate-level simulation, parasitics,
-corners, LVS, DRC, the power grid, macros, constraints, exceptions, power
-(70.67 mW in func at typical on the workload), IR drop (0.26% on VDD and 0.24%
-on VSS against 1.6%) and the goals. The record check compared the run with the
-figures of the pass before it, and the record run that followed renewed them
-(run record Sixth route). The kit's extra DRC rules were not run, since
-sign-off leaves them out above 10,000 cells. The project's checks on the same
-build passed: standby power (10.26% of full load), scan shift and BIST on the
-final netlist, the four-state run and the layout checks.
+Every check passed but routing, whose one open item is the pending row
+below: lock, design, size, structure, equivalence with the synthesized
+netlist and with the RTL, placement, clock-domain crossings, the RTL
+testbench and its coverage, mutants, gate-level simulation, parasitics,
+corners, LVS, DRC, the power grid, macros, antenna, slack, clocks,
+electrical, constraints, exceptions, power (72.90 mW in func at typical on
+the workload), IR drop (0.297% on VDD and 0.300% on VSS against 1.6%) and
+the goals. The record check is not applicable in a record run. The kit's
+extra DRC rules were not run, since sign-off leaves them out above 10,000
+cells. The project's checks on the same build passed: standby power (10.89%
+of full load), scan shift and BIST on the final netlist, the four-state run,
+the layout checks and the stricter antenna deck (no marker).
 
-.. list-table:: Timing at sign-off (sixth pass), worst slack in ns, output ports included
+.. list-table:: Timing at sign-off (eighteenth pass), worst slack in ns, output ports included
    :header-rows: 1
 
    * - Check
@@ -373,31 +374,33 @@ final netlist, the four-state run and the layout checks.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - setup, func and bist
-     - -0.562
-     - 0.512
-     - 0.589
+     - 0.000
+     - 1.460
+     - 1.985
    * - hold, func and bist
-     - 0.069
-     - 0.047
-     - -0.006
+     - 0.113
+     - 0.103
+     - 0.073
    * - setup, shift
-     - 5.643
-     - 11.002
-     - 13.837
+     - 14.278
+     - 16.427
+     - 17.480
    * - hold, shift
-     - -0.652
-     - 0.047
-     - -0.006
+     - 0.073
+     - 0.102
+     - 0.073
    * - recovery, func and bist
-     - 0.195
-     - 3.362
-     - 5.175
+     - 0.711
+     - 3.757
+     - 5.487
 
+The slow setup figure of 0.000 ns is the lockup latch `scan_lockup_3_15`,
+whose data arrives after it opens: it borrows 0.133 ns of the 3.124 ns it
+may, so its slack reads 0, and the paths that it launches carry the borrowed
+time. The worst path into a register or a clock gate has +0.167 ns.
 `tables/timing.rst` of the views gives every check in every mode and corner.
-Every open item of the run but the record is a pending row of the sign-off
-configuration, with its reason.
 
-.. list-table:: Pending rows (sixth pass)
+.. list-table:: Pending rows (eighteenth pass)
    :header-rows: 1
 
    * - Row
@@ -406,27 +409,6 @@ configuration, with its reason.
    * - routing, top layer
      - 40 nets reported above Metal5
      - the check counts the bond pads' own TopMetal2 pins, which every port net reaches
-   * - setup, slow
-     - -0.562 ns, 214 of 13,250 endpoints in func and bist
-     - 211 are the read paths of frame macros 0 to 3, whose clock pins share the trunk's region nets with registers and came 0.20 to 0.79 ns after them, where the plan wants 0.3 to 0.5 ns before
-   * - hold, fast
-     - -0.006 ns, 2 endpoints in every mode
-     - `u_host_waveform.next[59]` to `current[59]`, moved by the last repair round's rerouting
-   * - hold, shift, slow
-     - -0.652 ns, 6 endpoints
-     - `scan_in[0]` and the host port inputs to registers behind the host clock mux, whose test clock the shift round delays to the tree's mean; the last round, in the functional mode, added clock-pin buffers with no shift check after it
-   * - clock-pin slew, typical
-     - 290 ps against 150 ps, 3 of 5,966 pins
-     - leaf nets moved by the last round's own legalising and routing
-   * - slew, slow
-     - 3 macro input pins at 0.607 ns against 0.595 ns
-     - frame 3 `A_BIST_DIN`, rerouted by the last round
-   * - capacitance
-     - 5 macro output pins up to 72.4 fF against 64 fF at slow, 1 at typical
-     - frames 1 and 2 `A_DOUT`, rerouted by the last round
-   * - antenna
-     - 1 net at 216 against 200
-     - the clock leaf net of `u_regfile.pps_phase_q[8]`; three diode rounds in each repair round did not close it
 
 The following weaknesses are known and are not covered by a sign-off check:
 
@@ -443,16 +425,26 @@ The following weaknesses are known and are not covered by a sign-off check:
 * The sign-off report lists no digest of the shared constraints file that
   every mode reads, so `make handoff` takes that file from the checkout
   unchecked.
-* The stricter antenna deck (`make antenna-strict`) fails 8 markers at 2 gate
-  locations beside the transform bank 0 macro in the sixth pass; sign-off's
-  antenna check does not see them.
+* Sign-off's antenna check does not see a net whose only diode is joined
+  above the layer being summed. The stricter antenna deck (`make
+  antenna-strict`) found no marker in the eighteenth pass, 15 in the
+  seventeenth and 18 in the sixteenth, none above 1.1 times its rule.
 * The clock tree is balanced to its latest group rather than designed to an
-  insertion target: the mean insertion is 5.67 ns at slow, 3.59 ns at typical
-  and 2.44 ns at fast (`final_clock_*.rpt` of the sixth pass), and the spread
-  of register arrivals is 4.65 ns at slow between the 1st and 99th percentile.
+  insertion target: the mean insertion is 6.74 ns at slow, 4.18 ns at typical
+  and 2.76 ns at fast (`final_clock_*.rpt` of the eighteenth pass), and the
+  spread of register arrivals is 5.55 ns at slow between the 1st and 99th
+  percentile. The macros' clock pins come 0.35 to 0.91 ns before their
+  registers at slow, against the plan's 0.3 to 0.5 ns.
+* The frame 0 read-data load gate `_50455_` stands in the channel between the
+  north frame macros, on a tree net that one `sg13g2_buf_8` drives to seven
+  clock gates over about 660 by 350 um; its `CLK` pin sees 691 ps of slew at
+  typical. Sign-off's clock-pin slew counts only the registers' and macros'
+  clock pins (108.7 ps).
+* A stage of the flow repeats exactly only with the same environment, paths
+  and thread count (run record Eighteenth route, section Repeatability).
 * The spare flops stop with the transform branch in standby; a change that
   needs a flop on the ungated clock moves its `CLK` pin in the metal ECO.
-* The hand-off bad-input test missed one case in the release run, on a chain
-  length written into the test (`handoff-test-scan-cut`); the test now
-  matches any count, and its rerun on the release build is in the run record
-  Sixth route.
+* The hand-off bad-input test missed one case in release 1.0's run, on a
+  chain length written into the test (`handoff-test-scan-cut`); the test now
+  matches any count, and it caught 16 of 16 broken inputs in the eighteenth
+  pass.

@@ -560,3 +560,21 @@ folder.
      - 0 router, 0 DRC markers
      - 865,226 (sign-off)
      - Sixteenth route
+   * - seventeenth pass: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 29fc308, 8 threads, beside the eighteenth
+     - sign-off run and the project's checks; SIGNOFF OPEN, on the routing `tool:` row alone
+     - +0.006 (sign-off, a lockup latch; every mode and corner met); -2.471 at global route (flow)
+     - 0 (sign-off)
+     - +0.077 (sign-off, func and shift, typical)
+     - 0
+     - 0 router, 0 DRC markers
+     - 864,865 (sign-off)
+     - Seventeenth route
+   * - eighteenth pass: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 16ed7ea (OpenROAD with address randomization off), 8 threads, beside the seventeenth
+     - sign-off run and the project's checks; SIGNOFF OPEN, on the routing `tool:` row alone
+     - 0 at slow (sign-off, a lockup latch that borrows 0.133 ns; +0.167 at a register or gate; every mode and corner met); -2.964 at global route (flow)
+     - 0 (sign-off)
+     - +0.073 (sign-off, func and shift, fast)
+     - 0
+     - 0 router, 0 DRC markers
+     - 858,946 (sign-off)
+     - Eighteenth route

@@ -12,44 +12,41 @@ and 56 pads.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, testbench,
-constraints and the whole flow to a filled GDS are in place, and one `make
-signoff` from a clean checkout builds everything and runs the full sign-off in
-all three modes and corners, the project's own checks, the hand-off views and
-the analyses.
+The design is **not signed off**: only SIGNOFF PASS is, and sign-off's
+routing check keeps one item open on a `tool:` row. RTL, reference model,
+testbench, constraints and the whole flow to a filled GDS are in place, and
+one `make signoff` from a clean checkout builds everything and runs the full
+sign-off in all three modes and corners, the project's own checks, the
+hand-off views and the analyses.
 
-The latest pass is the sixteenth (runs/sixteenth_route.rst): `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit 088145f with an empty build
-folder, at the Makefile's 8 threads, with no restart and no pull, in 2 hours
-58 minutes. Its sign-off run ended SIGNOFF FAIL with 27 checks passed, failed
-on clocks alone and open on routing's `tool:` row, and wrote runs/signoff.csv.
-Setup and hold met in every mode and corner (setup +0.147 ns at slow on frame
-2's read path, hold +0.048 ns in shift), as did recovery, removal, pulse
-width, electrical, LVS, DRC, antenna, IR drop, power, the gate-level checks,
-equivalence and the mutants. Every project check passed. The one failing
-item is the shift port skew at the slow corner, 1.329 ns against 1.2 ns, on
-the 64 read-data registers of frame 0, which sit behind their load gate and
-which no repair round delayed.
+The latest pass is the eighteenth (runs/eighteenth_route.rst): `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 16ed7ea with an
+empty build folder, at the Makefile's 8 threads, with no restart and no
+pull. Its sign-off run ended SIGNOFF OPEN with 28 checks passed and one open:
+routing, on its `tool:` row alone (the check counts the bond pads' own
+TopMetal2 pins on the 40 port nets as routing above Metal5). Setup, hold,
+recovery, removal, pulse width, the port skews, clock-pin slew, electrical,
+LVS, DRC, antenna, IR drop, power, the gate-level checks, equivalence and
+the mutants passed, and so did every project check. It wrote
+runs/signoff.csv and the layout picture above. The seventeenth pass
+(runs/seventeenth_route.rst), the same flow without `setarch` in a fresh
+clone of 29fc308, ran beside it and ended the same way.
 
-Commit 850edba follows from it: the functional repair rounds delay, at its
-root, each clock group that lies more than 0.8 ns before the shift mean (the
-1.2 ns limit less a margin for sign-off's early derate). With it, the pass's
-rounds 3 and 4 ran again from its second-round database (build t19r3),
-through the finish stage and the GDS, and a whole sign-off run on that
-database passed every item but the record, which compared it with the pass's
-own runs/signoff.csv and differs in one count (1,518 excepted endpoints
-against 1,514). The shift port skew read 0.885 ns there, with setup +0.147 ns
-and hold +0.048 ns, and the layout checks, the gate-level checks, the
-four-state run and the stricter antenna deck passed on it. This database was not made by a clean pass: no
-full pass of 850edba has run yet.
+Commit 16ed7ea runs every OpenROAD stage with address randomization off
+(`setarch -R`), since two runs of the tree stage on the same placed
+database had written different databases, and with it two runs wrote the
+same one. A stage then repeats exactly only with the same environment,
+paths and thread count (run record Eighteenth route, section Repeatability).
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
-fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed, and 25
-under the release bars. The hand-off notes and the metal-only ECO document
-describe release 1.0's database. Since 91d6e49 the flow has changed only in
-the clock tree (flow/cts.tcl, flow/clock_balance.tcl) and in the repair rounds
-(flow/eco.tcl, flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in
-`read_corner_spef` (flow/common.tcl), and in the bench's clock generator
+fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed. The
+hand-off notes describe the eighteenth pass's database; the metal-only ECO
+document and the analyses still describe release 1.0's. Since 91d6e49 the
+flow has changed only in the clock tree (flow/cts.tcl,
+flow/clock_balance.tcl), in the repair rounds (flow/eco.tcl,
+flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in
+`read_corner_spef` (flow/common.tcl), in the `setarch` prefix
+(flow/physical.mk), and in the bench's clock generator
 (tb/carillon_exc_tb.sv, 6a8aeb7, the same clocks from two initial blocks in
 place of a fork); no RTL or constraint file changed.
 
@@ -67,26 +64,26 @@ macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
 
-Figures below come from the sixteenth pass (runs/sixteenth_route.rst, commit
-088145f) unless the column names another run, at the slow corner (1.08 V,
-125 C) with 5% derates and 0.25 ns uncertainty unless named.
+Figures below come from the eighteenth pass (runs/eighteenth_route.rst,
+commit 16ed7ea) unless the column names another run, at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | sixteenth pass, sign-off: +0.147 ns in func and bist (frame 2's read path), +1.777 ns at typical, +2.400 ns at fast; output setup +0.296 ns; recovery +0.259 ns. Twelfth pass -0.611 ns | runs/sixteenth_route.rst |
-| hold, every corner and mode | >= 0 with 50 ps uncertainty | sixteenth pass, sign-off: met in every mode and corner, worst +0.048 ns in shift at slow (`host_sof`) | runs/sixteenth_route.rst |
-| clock-pin slew | at most 150 ps at typical | sixteenth pass, sign-off: 107 ps, 0 of 5,966 clock pins over; the flow's clock report, which counts 6,130 pins with the clock gates', finds 56 over 150 ps at typical (worst 374 ps at the clock gate `_50366_`) | runs/sixteenth_route.rst |
-| port skew | within the port budgets | sixteenth pass, sign-off: fails in shift at slow, 1.329 ns against 1.2 (64 of 5,811 registers, frame 0's read data); 0.769 ns at typical and 0.459 ns at fast; func 0.267 ns against 0.5 | runs/sixteenth_route.rst |
-| clock insertion | reported per corner | sixteenth pass: mean 6.705 ns slow, 4.164 ns typical, 2.750 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt |
-| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | sixteenth pass, final, slow: 0.29 to 0.73 ns (banks 0.29 to 0.62, frames 0.49 to 0.63, symbol buffers 0.62 and 0.73), partly outside the plan | build/flow/reports/final_clock_slow.rpt |
-| utilization | 52% at RTL freeze | 60.8% final | `make layout-checks` |
+| setup, slow corner | WNS >= 0 on the routed layout | eighteenth pass, sign-off: met in every mode and corner; 0.000 ns in func and bist on a lockup latch that borrows 0.133 ns of its 3.124 ns, +0.167 ns into a register or clock gate; +1.460 ns at typical, +1.985 ns at fast; output setup +0.753 ns; recovery +0.711 ns. Seventeenth pass +0.006 ns | runs/eighteenth_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | eighteenth pass, sign-off: met in every mode and corner, worst +0.073 ns (func and shift at fast, shift at slow) | runs/eighteenth_route.rst |
+| clock-pin slew | at most 150 ps at typical | eighteenth pass, sign-off: 108.7 ps, 0 of 5,966 clock pins over; the flow's clock report, which counts 6,130 pins with the clock gates', finds 56 over 150 ps at typical (worst 691 ps at the frame 0 load gate `_50455_`, on a long tree net) | runs/eighteenth_route.rst |
+| port skew | within the port budgets | eighteenth pass, sign-off: met; shift 0.854 ns at slow against 1.2 (the SPI acknowledge synchronizer), 0.540 ns at typical, 0.509 ns at fast; func 0.155 ns against 0.5. Sixteenth pass: 1.329 ns in shift at slow, failed | runs/eighteenth_route.rst |
+| clock insertion | reported per corner | eighteenth pass: mean 6.737 ns slow, 4.183 ns typical, 2.762 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt |
+| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | eighteenth pass, final, slow: 0.35 to 0.91 ns (banks 0.35 to 0.61, frames 0.46 to 0.75, symbol buffers 0.88 and 0.91), partly outside the plan | build/flow/reports/final_clock_slow.rpt |
+| utilization | 52% at RTL freeze | 60.7% final | `make layout-checks` |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench |
-| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 48,287 final | runs/sixteenth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | sign-off 0.255% VDD and 0.307% VSS; `make analyses` 0.318% and 0.383% at 1.25 times the workload's 58.1 mW | sign-off and `make analyses` |
-| standby power | standard cells at most 15% of full load | 11.04% (4.916 of 44.514 mW), pass | `make gate-standby` |
+| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 47,965 final | runs/eighteenth_route.rst |
+| static IR drop | at most 1.6% per rail at the workload's power | sign-off 0.297% VDD and 0.300% VSS; `make analyses` 0.371% and 0.374% at 1.25 times the workload's 58.4 mW | sign-off and `make analyses` |
+| standby power | standard cells at most 15% of full load | 10.89% (4.878 of 44.797 mW), pass | `make gate-standby` |
 | spare cells | a group within 150 um of every site | 128.8 um, 136 groups | `make layout-checks` |
-| decap | at least half of the filler area | 85.4% | `make layout-checks` |
-| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass, 0 router violations; the stricter antenna deck passes (18 markers, none above 1.1 times its rule) | sign-off, `make antenna-strict` |
+| decap | at least half of the filler area | 85.8% | `make layout-checks` |
+| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass, 0 router violations; the stricter antenna deck passes with no marker | sign-off, `make antenna-strict` |
 | scan shift, BIST on the final netlist | every chain and every macro | scan and BIST pass | `make gate-scan`, `make gate-bist` |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off |
@@ -138,4 +135,7 @@ NumPy and the IHP SG13G2 PDK (`$PDK_ROOT`, with the flow platform under
 the thread count of every tool (8 unless given), and `SIGNOFF_JOBS` the number
 of sign-off jobs (`NUM_THREADS` unless given). Global routing and its repairs
 give different results at different thread counts, so a run repeats only at the
-same count: the passes in runs/ name theirs, and `make ci` uses 4.
+same count: the passes in runs/ name theirs, and `make ci` uses 4. Every
+OpenROAD stage runs under `setarch -R` (address randomization off), without
+which two runs at the same count had differed; with it a stage repeats with
+the same environment and paths (runs/eighteenth_route.rst).
