@@ -10,9 +10,10 @@ in current, sign-off holds the drop at the workload's own power to 1.6%. In
 standby the standard cells must draw less than 15% of their power at full load
 (Carillon-EXC specification, section Run and standby).
 
-The figures below come from the sixth pass, the release run of release 1.0
-(run record Sixth route), from its sign-off run and from `make gate-standby`
-on its final netlist, as `make signoff` ran them.
+The figures below come from the eighteenth pass (run record Eighteenth
+route, commit 16ed7ea), from its sign-off run and from `make gate-standby`
+on its final netlist, as `make signoff` ran them. The sixth pass, release
+1.0, is named where it is compared.
 
 Peak workload
 -------------
@@ -132,7 +133,7 @@ Static IR drop
 Sign-off solves each core rail statically with the kit's layer resistances,
 the typical-corner power of every cell and macro in the peak window, and the
 pad connections as ideal sources. The pads' own current is left out, so the
-solved power is the 70.666 mW total less 14.442 mW of pads. `ir_drop.py` takes
+solved power is the 72.901 mW total less 14.444 mW of pads. `ir_drop.py` takes
 the power and the worst drop of each rail from the solver's log, checks the
 drop against the lowest (or, on `VSS`, highest) node voltage in the rail's
 voltage file, and scales the drop by 1.25. It fails when a rail of sign-off's
@@ -150,22 +151,23 @@ when the solved power does not match the power check.
      - Drop (mV)
      - Drop (%)
    * - VDD
-     - 56.2
-     - 3.106
-     - 0.259
-     - 70.2
-     - 3.883
-     - 0.324
+     - 58.4
+     - 3.562
+     - 0.297
+     - 73.0
+     - 4.453
+     - 0.371
    * - VSS
-     - 56.2
-     - 2.935
-     - 0.245
-     - 70.2
-     - 3.669
-     - 0.306
+     - 58.4
+     - 3.595
+     - 0.300
+     - 73.0
+     - 4.494
+     - 0.374
 
-Both rails are well inside the limit. The worst nodes lie near (1444, 941) um
-on `VDD` and (957, 1119) um on `VSS`.
+Both rails are well inside the limit. The worst nodes lie near (1287, 1153) um
+on `VDD` and (963, 1119) um on `VSS`, by clock buffers of the tree (sign-off's
+IR check).
 
 Standby power
 -------------
@@ -188,37 +190,38 @@ add up to the total, or when the share reaches 15%.
      - Full load
      - Standby
    * - Sequential
-     - 14.335
-     - 0.913
+     - 14.351
+     - 0.911
    * - Combinational
-     - 6.193
-     - 0.273
+     - 6.358
+     - 0.256
    * - Clock
-     - 22.035
-     - 3.180
+     - 24.088
+     - 3.710
    * - Standard cells
-     - 42.563
-     - 4.366
+     - 44.797
+     - 4.878
    * - Share of full load (standard cells)
      - 100 %
-     - 10.26 %
+     - 10.89 %
    * - Macro (not counted)
      - 14.168
      - 0.403
    * - Pad (not counted)
-     - 14.443
-     - 0.025
+     - 14.445
+     - 0.027
    * - Window (ns)
      - 3,703,745 to 6,978,590
      - 492,857 to 687,475
    * - Pins with activity
-     - 150,631
-     - 150,631
+     - 153,123
+     - 153,123
 
-The sixth pass meets the standby requirement: standby draws 10.26% of full
-load. The clock group is 3.180 mW of the standby figure; in the fourth pass it
-was 8.022 mW of 11.179 mW (25.25%), and in the fifth 5.62 mW of 7.50 mW
-(17.6%, on a renamed copy of its netlist). The frame read gate and read-data
+The eighteenth pass meets the standby requirement: standby draws 10.89% of
+full load (10.26% in the sixth pass). The clock group is 3.710 mW of the
+standby figure (3.180 mW in the sixth pass); in the fourth pass it was
+8.022 mW of 11.179 mW (25.25%), and in the fifth 5.62 mW of 7.50 mW (17.6%,
+on a renamed copy of its netlist). The frame read gate and read-data
 load enables (fifth pass) and the spare flops behind the transform branch gate
 (sixth pass) made the difference.
 
@@ -282,7 +285,8 @@ Make targets
      - the SAIF window differs from the standby window
 
 Each test passes only when its script fails with the expected error. All nine
-did on the fourth pass's outputs and again on the sixth pass's. Four checks
+did on the fourth pass's outputs, on the sixth pass's and on the eighteenth
+pass's. Four checks
 were never seen to fail: the comparison of the checkout's sources with
 sign-off's inputs, the agreement between a rail's log and its voltage file,
 the share of annotated pins, and the sum of the power groups. The pass branch
@@ -297,10 +301,11 @@ Limits of the analyses
 * The IR drop is static, at the typical corner, with ideal pad sources and
   without the pads' current. No dynamic drop was analysed, and the 1.25 scale
   assumes that the grid is linear, which a resistive solve is.
-* The two power runs differ slightly. Sign-off's cell groups add up to
-  42.010 mW in the peak window, and `make gate-standby` gives 42.563 mW from
-  its own simulation of the same window.
+* The two power runs differ slightly. Sign-off's standard cells add up to
+  44.244 mW in the peak window (its per-instance report, pads and macros
+  left out), and `make gate-standby` gives 44.797 mW from its own simulation
+  of the same window.
 * The standby window covers 22,630 cycles with 4 SPI frames. A standby with
   more SPI traffic was not simulated.
 * `make gate-standby` and the sign-off run were not repeated for this
-  document. Their outputs were read as the sixth pass left them.
+  document. Their outputs were read as the eighteenth pass left them.

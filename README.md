@@ -40,8 +40,8 @@ paths and thread count (run record Eighteenth route, section Repeatability).
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed. The
-hand-off notes describe the eighteenth pass's database; the metal-only ECO
-document and the analyses still describe release 1.0's. Since 91d6e49 the
+hand-off notes and the analyses describe the eighteenth pass's database;
+the metal-only ECO document still describes release 1.0's. Since 91d6e49 the
 flow has changed only in the clock tree (flow/cts.tcl,
 flow/clock_balance.tcl), in the repair rounds (flow/eco.tcl,
 flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in
