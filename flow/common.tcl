@@ -1,5 +1,7 @@
 set design carillon_exc
-set flow_dir [file dirname [file normalize [info script]]]
+# paths stay as given, relative to the project root in the flow's stages, and symbolic links are
+# not resolved, so that no string depends on where the clone or its build folder lies
+set flow_dir [file dirname [info script]]
 set project_dir [file dirname $flow_dir]
 
 proc env_or {name default} {
@@ -10,7 +12,7 @@ proc env_or {name default} {
 }
 
 # paths
-set build_dir [file normalize [env_or FLOW_BUILD $project_dir/build/flow]]
+set build_dir [env_or FLOW_BUILD [file join $project_dir build flow]]
 set report_dir $build_dir/reports
 set netlist [env_or FLOW_NETLIST $build_dir/synth/$design.v]
 set sdc_file [env_or FLOW_SDC $project_dir/constraints/func.sdc]

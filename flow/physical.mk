@@ -3,17 +3,14 @@ PHYSICAL_STAGES := floorplan scan pdn gplace place cts groute route eco finish g
 PLACED_ODB := $(FLOW)/5_gplace.odb
 DIE_SIZE := $(shell sed -n 's/^set die_size //p' flow/common.tcl)
 PHYSICAL_LOGS := $(FLOW)/logs
-# OpenROAD orders some of its work by memory address: two runs of the tree stage on the same
-# placed database, at the same thread count, legalized to different wire lengths and wrote
-# different databases. With address randomization off (setarch -R), two runs at 4 threads and two
-# at 8 wrote the same database as their twin, but a run from another shell environment at 8
-# threads wrote another one: a stage repeats exactly only with the same environment, checkout
-# path and thread count, as in a clean clone made the same way.
-OPENROAD := setarch $(shell uname -m) -R openroad -no_init -exit
+# flow/openroad.sh runs each stage with address randomization off, a fixed environment and the
+# paths below relative to the project root, so that a stage writes the same database from any clone
+# at the same thread count (OpenROAD orders some of its work by memory address)
+OPENROAD := bash flow/openroad.sh
 
-export FLOW_BUILD := $(abspath $(FLOW))
-export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
-export FLOW_SDC := $(abspath $(FLOW_SDC))
+export FLOW_BUILD := $(FLOW)
+export FLOW_NETLIST := $(SYNTH_NETLIST)
+export FLOW_SDC
 
 FLOW_COMMON := flow/common.tcl flow/report.tcl $(wildcard constraints/*.sdc)
 
@@ -99,7 +96,7 @@ $(FLOW)/8_eco.odb: $(FLOW)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_co
 	  mode=$$( (( round % 2 )) && echo func || echo shift ); \
 	  EXTRACT_STAGE=$$input $(OPENROAD) flow/extract.tcl > $(PHYSICAL_LOGS)/$${input}_extract.log 2>&1 \
 	    || { tail -n 20 $(PHYSICAL_LOGS)/$${input}_extract.log; exit 1; }; \
-	  ECO_ROUND=$$round ECO_MODE=$$mode ECO_INPUT=$$input FLOW_SDC=$(abspath constraints/$$mode.sdc) \
+	  ECO_ROUND=$$round ECO_MODE=$$mode ECO_INPUT=$$input FLOW_SDC=constraints/$$mode.sdc \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PHYSICAL_LOGS)/8_eco_$$round.log; \
 	  input=8_eco_$$round; \
 	  if [[ -e $(FLOW)/$$input.unchanged ]]; then idle=$$((idle + 1)); else idle=0; fi; \

@@ -135,7 +135,11 @@ NumPy and the IHP SG13G2 PDK (`$PDK_ROOT`, with the flow platform under
 the thread count of every tool (8 unless given), and `SIGNOFF_JOBS` the number
 of sign-off jobs (`NUM_THREADS` unless given). Global routing and its repairs
 give different results at different thread counts, so a run repeats only at the
-same count: the passes in runs/ name theirs, and `make ci` uses 4. Every
-OpenROAD stage runs under `setarch -R` (address randomization off), without
-which two runs at the same count had differed; with it a stage repeats with
-the same environment and paths (runs/eighteenth_route.rst).
+same count: the passes in runs/ name theirs, and `make ci` uses 4. OpenROAD
+orders some of its work by memory address, and Tcl turns every file name into
+an absolute path, so flow/openroad.sh runs each stage with address
+randomization off, a fixed environment, and the checkout and the build folder
+mounted at fixed paths in a mount namespace of its own (`unshare`, which maps a
+user other than root to root in a user namespace). Three clones at paths of
+different lengths, one of them started from another shell environment, then
+wrote the same databases up to and including the tree stage.
