@@ -17,14 +17,27 @@ handoff_spares = HANDOFF_SPARE_CSV=$2/spares.csv HANDOFF_SPARE_REACH=$2/spare_re
 handoff_scan = HANDOFF_SCAN_REPORT=$2 HANDOFF_SCAN_CSV=$3/scan_chains.csv HANDOFF_SCAN_SUMMARY=$3/scan_summary.csv \
   $(call handoff_openroad,$1) scripts/handoff/scan.tcl
 handoff_views = HANDOFF_VIEW_DIR=$2 $(call handoff_openroad,$1) scripts/handoff/views.tcl
+handoff_abstract = HANDOFF_LEF=$2 HANDOFF_PORT_CSV=$3 $(call handoff_openroad,$1) scripts/handoff/abstract.tcl
+
+# timing models: one openroad session for each corner, then the model alone in OpenSTA
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_PORTS := $(HANDOFF_OUT)/work/ports.csv
+HANDOFF_MODEL_SLACKS := $(HANDOFF_OUT)/work/models
+handoff_model = HANDOFF_CORNER=$2 HANDOFF_SPEF=$3 HANDOFF_SDC=constraints/func.sdc HANDOFF_MODEL=$4 NUM_THREADS=4 \
+  $(call handoff_openroad,$1) scripts/handoff/timing_model.tcl
+handoff_model_check = HANDOFF_MODEL=$1 HANDOFF_PORT_CSV=$2 HANDOFF_SDC=constraints/func.sdc HANDOFF_MODEL_SLACKS=$3 \
+  sta -no_init -no_splash -exit scripts/handoff/model_check.tcl
+handoff_compare = $(HANDOFF_PYTHON) views --flow $(FLOW) --config $(HANDOFF_CONFIG) --lef $1 --ports $(HANDOFF_PORTS) \
+  --pads $(HANDOFF_TABLES)/pads.csv --models $2 --database $(HANDOFF_ODB) --out $3
 
 HANDOFF_EXPECT := views/carillon_exc.gds views/carillon_exc_logical.gds views/carillon_exc.def \
-  views/carillon_exc_logical.def views/carillon_exc.v views/carillon_exc_logical.v \
+  views/carillon_exc_logical.def views/carillon_exc.v views/carillon_exc_logical.v views/carillon_exc.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),views/carillon_exc_$(corner).lib) \
   spef/carillon_exc_slow_1p08V_125C.spef spef/carillon_exc_typ_1p20V_25C.spef spef/carillon_exc_fast_1p32V_m40C.spef \
   sdc/carillon_exc_func.sdc sdc/carillon_exc_shift.sdc sdc/carillon_exc_bist.sdc \
   tables/pads.csv tables/pads.rst tables/timing.csv tables/timing.rst tables/power.csv tables/power.rst \
   tables/ir.csv tables/ir.rst tables/scan_chains.csv tables/scan_summary.csv tables/scan.rst \
-  tables/spares.csv tables/spare_reach.csv tables/spares.rst
+  tables/spares.csv tables/spare_reach.csv tables/spares.rst tables/views.csv tables/views.rst tables/clock_power.csv
 
 .PHONY: handoff handoff-test
 
@@ -52,12 +65,23 @@ handoff:
 	$(HANDOFF_PYTHON) spares --csv $(HANDOFF_TABLES)/spares.csv --reach $(HANDOFF_TABLES)/spare_reach.csv \
 	  --database $(HANDOFF_ODB) --out $(HANDOFF_TABLES)/spares.rst
 
+	$(call handoff_abstract,$(HANDOFF_ODB),$(HANDOFF_VIEWS)/carillon_exc.lef,$(HANDOFF_PORTS))
+	rm -rf $(HANDOFF_MODEL_SLACKS) && mkdir -p $(HANDOFF_MODEL_SLACKS)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_model,$(HANDOFF_ODB),$$corner,$(FLOW)/signoff/parasitics/$$corner.spef,$(HANDOFF_VIEWS)/carillon_exc_$$corner.lib) \
+	    || exit 1; \
+	  $(call handoff_model_check,$(HANDOFF_VIEWS)/carillon_exc_$$corner.lib,$(HANDOFF_PORTS),$(HANDOFF_MODEL_SLACKS)/$$corner.tsv) \
+	    || exit 1; \
+	done
+	$(call handoff_compare,$(HANDOFF_VIEWS)/carillon_exc.lef,$(HANDOFF_MODEL_SLACKS),$(HANDOFF_TABLES))
+
 	$(HANDOFF_PYTHON) manifest --expect $(HANDOFF_EXPECT) --database $(HANDOFF_ODB) --out $(HANDOFF_OUT)
 
 # Each test feeds one script a broken input and passes only when the script fails with the expected
 # message. Every test runs, even after a miss, and the misses are listed at the end.
 HANDOFF_TESTS := scan-cut scan-order scan-parse no-pads pad-table no-spares spare-table no-fill gds-truncated \
-  signoff-missing signoff-power signoff-ir-log signoff-other-database spef-missing sdc-changed manifest-missing
+  signoff-missing signoff-power signoff-ir-log signoff-other-database spef-missing sdc-changed manifest-missing \
+  lef-pin-renamed lef-outline model-arc-scaled model-port-missing model-unreadable clock-power-sum
 
 # $(call handoff_expect,TEST,MESSAGE,COMMAND)
 handoff_expect = if ( $3 ) > $(HANDOFF_TEST_DIR)/$1.log 2>&1; then \
@@ -103,6 +127,14 @@ handoff-test:
 	for folder in timing power; do ln -sf $(abspath $(FLOW))/signoff/$$folder $(HANDOFF_TEST_DIR)/drop/signoff/$$folder; done
 	ln -sf $(abspath $(FLOW))/signoff/ir/VDD.log $(HANDOFF_TEST_DIR)/drop/signoff/ir/VDD.log
 	ln -sf $(abspath $(FLOW))/signoff/ir/VDD.voltage.csv $(HANDOFF_TEST_DIR)/drop/signoff/ir/VDD.voltage.csv
+	ln -sf $(abspath $(FLOW))/gate $(HANDOFF_TEST_DIR)/drop/gate
+	mkdir -p $(HANDOFF_TEST_DIR)/clock/signoff $(HANDOFF_TEST_DIR)/clock/gate/standby/workload
+	ln -sf $(abspath $(HANDOFF_ODB)) $(HANDOFF_TEST_DIR)/clock/final.odb
+	for item in report.json timing power ir; do ln -sf $(abspath $(FLOW))/signoff/$$item $(HANDOFF_TEST_DIR)/clock/signoff/$$item; done
+	for item in power.json bench.log; do \
+	  ln -sf $(abspath $(FLOW))/gate/standby/workload/$$item $(HANDOFF_TEST_DIR)/clock/gate/standby/workload/$$item; done
+	awk -F, -v OFS=, '$$1 == "tree" {$$6 = sprintf("%.6e", $$6 / 2)} {print}' $(FLOW)/gate/standby/workload/clock.csv \
+	  > $(HANDOFF_TEST_DIR)/clock/gate/standby/workload/clock.csv
 	mkdir -p $(HANDOFF_TEST_DIR)/other/signoff
 	ln -sf $(abspath $(HANDOFF_ODB)) $(HANDOFF_TEST_DIR)/other/final.odb
 	ln -sf $(abspath $(FLOW))/signoff/parasitics $(HANDOFF_TEST_DIR)/other/signoff/parasitics
@@ -117,6 +149,19 @@ handoff-test:
 	mkdir -p $(HANDOFF_TEST_DIR)/project
 	cp -r constraints $(HANDOFF_TEST_DIR)/project/constraints
 	echo 'set_max_fanout 8 [current_design]' >> $(HANDOFF_TEST_DIR)/project/constraints/shift.sdc
+	sed 's/^  PIN spi_miso$$/  PIN spi_mis0/; s/^  END spi_miso$$/  END spi_mis0/' $(HANDOFF_VIEWS)/carillon_exc.lef \
+	  > $(HANDOFF_TEST_DIR)/renamed.lef
+	sed 's/^  SIZE \([0-9.]*\) BY /  SIZE 2600 BY /' $(HANDOFF_VIEWS)/carillon_exc.lef > $(HANDOFF_TEST_DIR)/outline.lef
+	mkdir -p $(HANDOFF_TEST_DIR)/models $(HANDOFF_TEST_DIR)/short
+	cp $(HANDOFF_MODEL_SLACKS)/*.tsv $(HANDOFF_TEST_DIR)/models/
+	cp $(HANDOFF_MODEL_SLACKS)/*.tsv $(HANDOFF_TEST_DIR)/short/
+	sed -i '/^host_valid\t/d' $(HANDOFF_TEST_DIR)/short/typ_1p20V_25C.tsv
+	awk '/^    pin\("host_ready"\)/ {inside = 1} inside && /^    }/ {inside = 0} \
+	  inside && /values\("/ && !/index/ {match($$0, /"[^"]*"/); split(substr($$0, RSTART + 1, RLENGTH - 2), numbers, ","); \
+	  text = ""; for (index_ = 1; index_ in numbers; index_++) text = text (index_ > 1 ? "," : "") sprintf("%.5f", numbers[index_] * 1.1); \
+	  $$0 = substr($$0, 1, RSTART) text substr($$0, RSTART + RLENGTH - 1)} {print}' \
+	  $(HANDOFF_VIEWS)/carillon_exc_slow_1p08V_125C.lib > $(HANDOFF_TEST_DIR)/scaled.lib
+	head -c 20000 $(HANDOFF_VIEWS)/carillon_exc_slow_1p08V_125C.lib > $(HANDOFF_TEST_DIR)/truncated.lib
 
 	misses=0; \
 	for test in $(HANDOFF_TESTS); do $(MAKE) --no-print-directory handoff-test-$$test || misses=$$((misses + 1)); done; \
@@ -181,3 +226,23 @@ handoff-test-sdc-changed:
 handoff-test-manifest-missing:
 	@$(call handoff_expect,$@,missing or empty input,$(HANDOFF_PYTHON) manifest --expect $(HANDOFF_EXPECT) views/absent.gds \
 	  --database $(HANDOFF_ODB) --out $(HANDOFF_OUT))
+
+handoff-test-lef-pin-renamed:
+	@$(call handoff_expect,$@,database port spi_miso has no pin,$(call handoff_compare,$(HANDOFF_TEST_DIR)/renamed.lef,$(HANDOFF_MODEL_SLACKS),$(HANDOFF_TEST_DIR)/out))
+
+handoff-test-lef-outline:
+	@$(call handoff_expect,$@,is not the die area,$(call handoff_compare,$(HANDOFF_TEST_DIR)/outline.lef,$(HANDOFF_MODEL_SLACKS),$(HANDOFF_TEST_DIR)/out))
+
+handoff-test-model-arc-scaled:
+	@$(call handoff_expect,$@,error: slow_1p08V_125C host_ready setup,$(call handoff_model_check,$(HANDOFF_TEST_DIR)/scaled.lib,$(HANDOFF_PORTS),$(HANDOFF_TEST_DIR)/models/slow_1p08V_125C.tsv) \
+	  && $(call handoff_compare,$(HANDOFF_VIEWS)/carillon_exc.lef,$(HANDOFF_TEST_DIR)/models,$(HANDOFF_TEST_DIR)/out))
+
+handoff-test-model-port-missing:
+	@$(call handoff_expect,$@,timed host_valid apart from the ports,$(call handoff_compare,$(HANDOFF_VIEWS)/carillon_exc.lef,$(HANDOFF_TEST_DIR)/short,$(HANDOFF_TEST_DIR)/out))
+
+handoff-test-model-unreadable:
+	@$(call handoff_expect,$@,handoff: .*truncated.lib,$(call handoff_model_check,$(HANDOFF_TEST_DIR)/truncated.lib,$(HANDOFF_PORTS),$(HANDOFF_TEST_DIR)/out/truncated.tsv))
+
+handoff-test-clock-power-sum:
+	@$(call handoff_expect,$@,the clock parts add up to,$(HANDOFF_PYTHON) signoff --flow $(HANDOFF_TEST_DIR)/clock \
+	  --config $(HANDOFF_CONFIG) --out $(HANDOFF_TEST_DIR)/out)

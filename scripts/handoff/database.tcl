@@ -1,18 +1,6 @@
 source [file dirname [file normalize [info script]]]/../../flow/common.tcl
 
-proc need_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "missing or empty input $path"
-  }
-  return $path
-}
+source [file dirname [file normalize [info script]]]/inputs.tcl
 
 # The LEF views alone are enough to walk the database, so no Liberty is read.
 proc read_database {odb} {

@@ -201,6 +201,32 @@ def power_rows(report, flow):
     return rows
 
 
+CLOCK_PARTS = {"tree": "tree buffers and inverters", "delay": "delay cells on clock pins", "gate": "clock gates",
+               "other": "other clock-network cells",
+               "unloaded": "cells without outputs (decap, fill, diodes)", "sinks": "sinks' clock pins"}
+
+
+def clock_rows(flow):
+    # the workload run of make gate-standby: gate-level activity on the final netlist and SPEF, typical corner
+    folder = Path(flow) / "gate/standby/workload"
+    rows = read_csv(folder / "clock.csv", ["part", "cells", "internal_w", "switching_w", "leakage_w", "total_w"])
+    if [row["part"] for row in rows] != list(CLOCK_PARTS):
+        raise HandoffError(f"{folder / 'clock.csv'} lists the parts {[row['part'] for row in rows]}, "
+                           f"expected {list(CLOCK_PARTS)}")
+    try:
+        group = float(json.loads(need_file(folder / "power.json").read_text())["Clock"]["total"])
+        parts = sum(float(row["total_w"]) for row in rows)
+    except (ValueError, KeyError, TypeError) as error:
+        raise HandoffError(f"{folder}: {error}")
+    if group <= 0.0 or abs(parts - group) > 1e-3 * group:
+        raise HandoffError(f"the clock parts add up to {parts * 1e3:.3f} mW, the clock group of {folder / 'power.json'} "
+                           f"is {group * 1e3:.3f} mW")
+    window = re.search(r"^SAIF window (\d+) to (\d+) ns", need_file(folder / "bench.log").read_text(), re.M)
+    if not window:
+        raise HandoffError(f"{folder / 'bench.log'} has no SAIF window")
+    return rows, group, (int(window.group(1)), int(window.group(2)))
+
+
 def command_signoff(arguments):
     report, _, modes, corners = load_signoff(arguments.flow, arguments.config)
     out = Path(arguments.out)
@@ -231,6 +257,23 @@ def command_signoff(arguments):
     body = (f"Power is analysed in mode {first['mode']} at corner {first['corner']} on the activity of the "
             f"run {first['run']}. The other modes and corners have no power analysis in sign-off.\n\n")
     body += rst_table("Power", ["Part", "Power (mW)"], [[row["figure"].replace("_", " "), row["mw"]] for row in power])
+
+    clock, group, window = clock_rows(arguments.flow)
+    columns = ["part", "cells", "internal_mw", "switching_mw", "leakage_mw", "total_mw"]
+    clock_table = [{"part": row["part"], "cells": row["cells"],
+                    **{f"{kind}_mw": f"{float(row[f'{kind}_w']) * 1e3:.3f}" for kind in ("internal", "switching", "leakage", "total")}}
+                   for row in clock]
+    write_csv(out / "clock_power.csv", columns, clock_table)
+    body += (f"\nThe clock group is split below on the workload's activity, from the gate-level run of make gate-standby "
+             f"on the final netlist and parasitics ({window[0]} to {window[1]} ns, typical corner), whose clock group is "
+             f"{group * 1e3:.3f} mW. Its cells are those whose every output is on a clock network, which OpenSTA's "
+             f"report_power takes to include every cell without an output. The switching power "
+             f"that charges the sinks' clock pins (registers, latches and macros) is taken from their drivers' rows in "
+             f"proportion to the pins' share of each net's capacitance, and the sinks' count is of pins.\n\n")
+    body += rst_table("Clock group, workload activity", ["Part", "Cells", "Internal (mW)", "Switching (mW)", "Leakage (mW)",
+                                                         "Total (mW)"],
+                      [[CLOCK_PARTS[row["part"]], f"{int(row['cells']):,}", row["internal_mw"], row["switching_mw"],
+                        row["leakage_mw"], row["total_mw"]] for row in clock_table])
     rst_document(out / "power.rst", "Power summary", database, body)
 
     drops = ir_rows(report, arguments.flow)
@@ -402,6 +445,230 @@ def command_spares(arguments):
     print(f"spares: {len(groups)} groups, farthest site {reach['largest_distance_um']} um")
 
 
+# abstract and timing views
+
+LEF_PIN = re.compile(r"^\s*PIN (\S+)$")
+LEF_RECT = re.compile(r"^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;$")
+
+
+def read_lef(path):
+    pins, outline, pin, layer, section = {}, None, None, None, None
+    for number, line in enumerate(need_file(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            if words[1:] != ["carillon_exc"]:
+                raise HandoffError(f"{path}:{number}: macro {' '.join(words[1:])}, expected carillon_exc")
+            section = "macro"
+        elif words[0] == "SIZE" and section == "macro":
+            outline = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            if pin in pins:
+                raise HandoffError(f"{path}:{number}: pin {pin} is listed twice")
+            pins[pin] = {"direction": None, "use": None, "shapes": []}
+        elif words[0] == "END" and pin is not None and words[1:] == [pin]:
+            pin = None
+        elif pin is not None and words[0] == "DIRECTION":
+            pins[pin]["direction"] = words[1]
+        elif pin is not None and words[0] == "USE":
+            pins[pin]["use"] = words[1]
+        elif pin is not None and words[0] == "LAYER":
+            layer = words[1]
+        elif pin is not None and words[0] == "RECT":
+            match = LEF_RECT.match(line)
+            if not match:
+                raise HandoffError(f"{path}:{number}: unparsed line {line.strip()}")
+            pins[pin]["shapes"].append(f"{layer} " + " ".join(f"{float(value):.1f}" for value in match.groups()))
+    if outline is None or not pins:
+        raise HandoffError(f"{path}: no SIZE or no PIN in macro carillon_exc")
+    return outline, pins
+
+
+def check_lef(arguments):
+    outline, pins = read_lef(arguments.lef)
+    rows = read_csv(arguments.ports, ["port", "direction", "use", "shapes"])
+    die = [float(value) for value in rows[0]["shapes"].split()] if rows[0]["port"] == "die" else None
+    if die is None:
+        raise HandoffError(f"{arguments.ports}: no die row")
+    ports = {row["port"]: row for row in rows[1:]}
+    if die[:2] != [0.0, 0.0] or outline != (die[2] - die[0], die[3] - die[1]):
+        raise HandoffError(f"the LEF outline {outline[0]:g} by {outline[1]:g} um is not the die area {die}")
+    for name in sorted(set(ports) - set(pins)):
+        raise HandoffError(f"database port {name} has no pin in {arguments.lef}")
+    for name in sorted(set(pins) - set(ports)):
+        raise HandoffError(f"LEF pin {name} is no port of the database")
+    for name, port in ports.items():
+        pin = pins[name]
+        if pin["direction"] != port["direction"] or pin["use"] != port["use"]:
+            raise HandoffError(f"LEF pin {name} is {pin['direction']} {pin['use']}, the database port {port['direction']} "
+                               f"{port['use']}")
+        if sorted(pin["shapes"]) != sorted(port["shapes"].split(" / ")):
+            raise HandoffError(f"LEF pin {name} has other shapes than the database port's bond pads")
+    signals = {row["signal"] for row in read_csv(arguments.pads, PAD_COLUMNS)}
+    if signals != set(ports):
+        raise HandoffError(f"the pads serve {sorted(signals ^ set(ports))} apart from the ports")
+    return outline, ports
+
+
+# Outputs are held to 30 ps, the room for the model's six-point load tables read at the 5 pF board
+# load. Inputs are held to 400 ps, because the writer leaves the 5% derates out of its scalar setup and
+# hold values and a reader cannot derate a check. With the derates set to 1 the model's input slacks
+# equal the flat ones, and with them the flat slacks are up to 344 ps smaller (spi_mosi, slow corner,
+# placed database).
+TOLERANCE_NS = {"input": (-0.400, 0.400), "output": (-0.030, 0.030)}
+
+# The tx outputs are timed against the forwarded tx_clk, whose path shares the clk tree with the data
+# registers. Flat timing removes the pessimism of the shared part and the model, whose arcs start at
+# the clk port, cannot, so the model may read up to 0.7 ns less (0.22 ns for tx_data and 0.66 ns for
+# tx_strobe at slow on the routed database) and never more than 30 ps more.
+PORT_WINDOW_NS = {"tx_data[*]": (-0.700, 0.030), "tx_strobe": (-0.700, 0.030)}
+
+# ports whose budgets the model cannot hold
+NOT_COMPARED = {
+    "alarm": "bounded by set_max_delay -ignore_clock_latency from the register's clock pin, while the model's "
+             "arcs contain the clk tree",
+    "scan_out[*]": "as alarm",
+    "scan_in[*]": "as alarm, to the register's clock pin",
+    "pps": "as scan_in",
+    "rst_n": "as scan_in",
+}
+
+
+def port_window(port, direction):
+    for pattern, window in PORT_WINDOW_NS.items():
+        if pattern == port or pattern.endswith("[*]") and port.startswith(pattern[:-2]):
+            return window
+    return TOLERANCE_NS[direction]
+
+
+def flat_slacks(path):
+    slacks = {}
+    for number, line in enumerate(need_file(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7 or fields[1] not in ("max", "min"):
+            raise HandoffError(f"{path}:{number}: unparsed slack row")
+        _, side, _, is_port, slack, endpoint, startpoint = fields
+        port = endpoint if is_port == "1" else startpoint
+        key = (port, "setup" if side == "max" else "hold")
+        slacks[key] = min(slacks.get(key, float(slack)), float(slack))
+    if not slacks:
+        raise HandoffError(f"{path} has no slack rows")
+    return slacks
+
+
+def model_slacks(path):
+    rows = {}
+    with open(need_file(path)) as stream:
+        lines = stream.read().splitlines()
+    if lines[0].split("\t") != ["port", "direction", "setup_ns", "hold_ns"]:
+        raise HandoffError(f"{path}: unexpected header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[1] not in ("input", "output", "inout"):
+            raise HandoffError(f"{path}:{number}: unparsed row")
+        rows[fields[0]] = {"direction": fields[1], "setup": None if fields[2] == "none" else float(fields[2]),
+                           "hold": None if fields[3] == "none" else float(fields[3])}
+    return rows
+
+
+def not_compared(port):
+    for pattern, reason in NOT_COMPARED.items():
+        if pattern == port or pattern.endswith("[*]") and port.startswith(pattern[:-2]):
+            return pattern, reason
+    return None, None
+
+
+def command_views(arguments):
+    outline, ports = check_lef(arguments)
+    settings = tomllib.loads(need_file(arguments.config).read_text())
+    corners = [corner["name"] for corner in settings.get("corner", [])]
+    if not corners:
+        raise HandoffError(f"{arguments.config} names no corners")
+    rows, skipped, misses, used, hidden = [], {}, [], set(), []
+    for corner in corners:
+        model = model_slacks(Path(arguments.models) / f"{corner}.tsv")
+        flat = flat_slacks(Path(arguments.flow) / f"signoff/timing/func/{corner}/sta.tsv")
+        if set(model) != set(ports):
+            raise HandoffError(f"the {corner} model check timed {', '.join(sorted(set(model) ^ set(ports)))} apart from the ports")
+        for port in sorted(model):
+            pattern, reason = not_compared(port)
+            for check in ("setup", "hold"):
+                flat_slack, model_slack = flat.get((port, check)), model[port][check]
+                if pattern:
+                    used.add(pattern)
+                    skipped[pattern] = reason
+                    continue
+                if flat_slack is None and model_slack is None:
+                    continue
+                # Sign-off lists the worst path of each endpoint only, so an input whose path is not the
+                # worst at any of its endpoints has no flat figure.
+                if flat_slack is None and model[port]["direction"] == "input":
+                    hidden.append(f"{corner} {port} {check}")
+                    continue
+                if flat_slack is None or model_slack is None:
+                    side = "sign-off" if flat_slack is None else "the model"
+                    misses.append(f"{corner} {port} {check}: no slack from {side}")
+                    continue
+                difference = model_slack - flat_slack
+                low, high = port_window(port, model[port]["direction"])
+                status = "pass" if low <= difference <= high else "fail"
+                if status == "fail":
+                    misses.append(f"{corner} {port} {check}: model {model_slack:.3f} ns, flat {flat_slack:.3f} ns")
+                rows.append({"corner": corner, "port": port, "direction": model[port]["direction"], "check": check,
+                             "flat_slack_ns": f"{flat_slack:.3f}", "model_slack_ns": f"{model_slack:.3f}",
+                             "difference_ns": f"{difference:+.3f}", "window_ns": f"{low:+.3f} to {high:+.3f}",
+                             "status": status})
+    if not rows:
+        raise HandoffError("no port slack was compared")
+    for pattern in sorted(set(NOT_COMPARED) - used):
+        raise HandoffError(f"the port {pattern} listed as not compared is no port of the database")
+
+    print(f"{'corner':<16} {'port':<14} {'check':<6} {'flat':>9} {'model':>9} {'diff':>8}")
+    for row in rows:
+        print(f"{row['corner']:<16} {row['port']:<14} {row['check']:<6} {row['flat_slack_ns']:>9} "
+              f"{row['model_slack_ns']:>9} {row['difference_ns']:>8} {row['status']}")
+    for pattern, reason in sorted(skipped.items()):
+        print(f"not compared: {pattern}, {reason}")
+
+    out = Path(arguments.out)
+    write_csv(out / "views.csv", ["corner", "port", "direction", "check", "flat_slack_ns", "model_slack_ns",
+                                  "difference_ns", "window_ns", "status"], rows)
+    supplies = sorted(name for name, port in ports.items() if port["use"] != "SIGNAL")
+    body = (f"The abstract ``views/carillon_exc.lef`` is a block of {outline[0]:g} by {outline[1]:g} um, the die area. "
+            f"It has one pin for each of the {len(ports)} ports of the database on its bond pad, supplies "
+            f"({', '.join(supplies)}) included, and every layer that the die uses is obstructed over the whole die.\n\n"
+            f"The Liberty models ``views/carillon_exc_CORNER.lib`` are written in mode func, one corner in each "
+            f"session, from the sign-off parasitics. They contain no generated clock. A design that reads them must "
+            f"define tx_clk again on the tx_clk pin (divide_by 4 of clk), whose arcs are clock-to-output arcs from "
+            f"clk, as are those of tx_data and tx_strobe.\n\n"
+            f"Each model was read as a black box under constraints/func.sdc, and its worst setup and hold slack at "
+            f"each port is compared with the flat sign-off figure at the same port. Outputs must agree within "
+            f"{TOLERANCE_NS['output'][1] * 1000:.0f} ps and inputs within {TOLERANCE_NS['input'][1] * 1000:.0f} ps, "
+            f"because the model's setup and hold values carry no derate. The tx outputs may read up to 0.7 ns less "
+            f"in the model and at most 30 ps more, because flat timing removes the pessimism of the clk tree that "
+            f"tx_clk shares with the data registers and the model cannot.\n\n")
+    for corner in corners:
+        body += rst_table(f"Port slack at {corner} (ns)", ["Port", "Check", "Flat", "Model", "Difference", "Status"],
+                          [[f"`{row['port']}`", row["check"], row["flat_slack_ns"], row["model_slack_ns"],
+                            row["difference_ns"], row["status"]] for row in rows if row["corner"] == corner]) + "\n"
+    hidden_rows = [[f"`{item.split()[1]}` ({item.split()[2]}, {item.split()[0]})",
+                    "sign-off lists no endpoint whose worst path starts at the port"] for item in hidden]
+    body += rst_table("Ports not compared", ["Ports", "Reason"],
+                      [[f"`{pattern}`", reason] for pattern, reason in sorted(skipped.items())] + hidden_rows)
+    rst_document(out / "views.rst", "Abstract and timing views", arguments.database, body)
+    for item in hidden:
+        print(f"not compared: {item}, sign-off lists no endpoint whose worst path starts at the port")
+    for miss in misses:
+        print(f"error: {miss}")
+    if misses:
+        raise HandoffError(f"{len(misses)} port slacks disagree with sign-off or are missing on one side")
+    print(f"views: LEF pins match {len(ports)} ports, {len(rows)} port slacks within tolerance in {len(corners)} corners")
+
+
 VIEW_FOLDERS = ["views", "spef", "sdc", "tables"]
 
 
@@ -450,10 +717,18 @@ def main():
     spares.add_argument("--csv", required=True)
     spares.add_argument("--reach", required=True)
 
+    views = commands.add_parser("views")
+    views.add_argument("--flow", required=True)
+    views.add_argument("--config", required=True)
+    views.add_argument("--lef", required=True)
+    views.add_argument("--ports", required=True)
+    views.add_argument("--pads", required=True)
+    views.add_argument("--models", required=True)
+
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--expect", nargs="+", required=True)
 
-    for command in (pads, scan, spares, manifest):
+    for command in (pads, scan, spares, views, manifest):
         command.add_argument("--database", required=True)
         command.add_argument("--out", required=True)
 

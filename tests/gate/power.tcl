@@ -32,4 +32,8 @@ set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 puts "macros [llength $macros], pads [llength $pads]"
 report_power -instances $macros -format json -digits 6 > $::env(OUT)/macros.json
 report_power -instances $pads -format json -digits 6 > $::env(OUT)/pads.json
+
+# the clock group by part
+source [file join [file dirname [info script]] clock_power.tcl]
+write_clock_power $::env(OUT)/clock.csv
 puts "power reports written"
