@@ -315,6 +315,10 @@ view with its size and sha256, since the layout views are too large to commit.
      - final layout, DEF and netlist as the flow wrote them, with the physical-only cells
    * - `views/carillon_exc_logical.gds`, `.def`, `.v`
      - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 48,088 of the 164,451 instances in the eighteenth pass (the kit has no tap cell), with the pads and bond pads kept
+   * - `views/carillon_exc.lef`
+     - abstract of the die: its outline, one pin for each port on its bond pad (TopMetal2) with direction and use, and every layer that the die uses obstructed over the whole die
+   * - `views/carillon_exc_CORNER.lib`
+     - timing model of the die in mode func at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (below)
    * - `spef/carillon_exc_CORNER.spef`
      - parasitics of the sign-off run at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
    * - `sdc/carillon_exc_MODE.sdc`
@@ -327,8 +331,47 @@ view with its size and sha256, since the layout views are too large to commit.
      - scan chains, their elements in order, lockup latches and the test sequence
    * - `tables/spares.rst`, `spares.csv`, `spare_reach.csv`
      - spare groups, their centres and cells, and the largest distance from a core site to a group
+   * - `tables/views.csv`, `views.rst`
+     - the check of the LEF and the timing models
+   * - `tables/clock_power.csv`
+     - the clock group of the power table by part, on the workload's activity
    * - `manifest.csv`, `manifest.rst`, `source.txt`
      - every view with its size and sha256, and the database, its sha256 and the commit
+
+The LEF keeps the abstract writer's `CLASS BLOCK`, since LEF has no class
+for a whole die, and it is checked against the database: its outline must be
+the die area and its pins exactly the database's ports, each with the
+direction, use and bond-pad shapes of the port. The timing models are written
+by OpenSTA's `write_timing_model`, one corner in each session, from
+`constraints/func.sdc` with the sign-off run's parasitics of that corner and
+no driving cell on any port. The model holds no generated clock. A design
+that reads it must define `tx_clk` again on the `tx_clk` pin (divide by 4 of
+`clk`), and the arcs of `tx_clk`, `tx_data` and `tx_strobe` are
+clock-to-output arcs from `clk` with the tree inside them.
+
+Each model is then read as a black box in OpenSTA under the same functional
+constraints, and its worst setup and hold slack at every port is compared
+with the flat figure of the sign-off run at that port and corner. Outputs
+must agree within 30 ps, the room for reading the model's load tables at the
+5 pF board load. Inputs are held to 400 ps, because the model's setup and hold
+values carry none of the 5% derates, and the `tx` outputs may read up to
+0.7 ns less in the model and at most 30 ps more, because flat timing removes
+the pessimism of the `clk` tree that `tx_clk` shares with the data registers.
+The ports bounded by `set_max_delay -ignore_clock_latency` (`alarm`,
+`scan_in`, `scan_out`, `pps`, `rst_n`) are not compared, since the model's
+arcs contain the tree that the bound leaves out. An input whose path is the
+worst at none of its endpoints has no flat figure in the sign-off run and is
+listed as not compared.
+
+The power table of the views gives sign-off's figures and, below them, the
+clock group split by part on the workload's activity. The split comes from
+the gate-level run of `make gate-standby` on the final netlist and its
+parasitics at typical. OpenSTA's clock group holds every cell whose outputs
+are all on a clock network, and also every cell without an output (decap,
+fill and antenna diodes, leakage only). The switching power that charges the
+sinks' clock pins (registers, latches and macros) is moved out of its
+drivers' rows in proportion to the pins' share of each net's capacitance.
+The parts must add up to the group within 0.1%.
 
 The SPEF files are the sign-off run's own. Its extraction sets the via
 resistances and scales the capacitance by 1.12 at the slow and 0.88 at the fast
@@ -341,8 +384,10 @@ any difference from the flow's scan report. `make handoff-test` feeds each
 script a broken input (a chain cut, two flops swapped, a stray line, a
 database without pads, without spares or without fill, a truncated GDS, a
 sign-off report without a slack item or a power section, a missing IR log, a
-report of another database, a missing SPEF, a changed SDC, a missing view) and
-passes only when every script fails with its message.
+report of another database, a missing SPEF, a changed SDC, a missing view, a
+LEF with a pin renamed or another outline, a model with one port's arcs scaled
+by 1.1, with a port left out or cut short, and clock parts that do not add up)
+and passes only when every script fails with its message.
 
 Sign-off state
 --------------
@@ -440,8 +485,16 @@ The following weaknesses are known and are not covered by a sign-off check:
   clock gates over about 660 by 350 um; its `CLK` pin sees 691 ps of slew at
   typical. Sign-off's clock-pin slew counts only the registers' and macros'
   clock pins (108.7 ps).
-* A stage of the flow repeats exactly only with the same environment, paths
-  and thread count (run record Eighteenth route, section Repeatability).
+* A stage of the flow repeats exactly only at the same thread count and with
+  the same tools. `flow/openroad.sh` takes the checkout path and the shell
+  environment out of every OpenROAD stage, and synthesis gave the same netlist
+  in three clones, but a run on another machine or tool build is not known to
+  repeat: the eighteenth pass's synthesis gave 32,817 cells and the same
+  commit gives 32,777 on the present machine.
+* The timing models' input slacks are checked against sign-off within
+  400 ps only, since the model carries no derate on its setup and hold
+  values, and the ports bounded by `set_max_delay -ignore_clock_latency`
+  (`alarm`, `scan_in`, `scan_out`, `pps`, `rst_n`) are not compared.
 * The spare flops stop with the transform branch in standby; a change that
   needs a flop on the ungated clock moves its `CLK` pin in the metal ECO.
 * The hand-off bad-input test missed one case in release 1.0's run, on a

@@ -111,8 +111,8 @@ copy of the kit's deck, made at run time, on the final GDS.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 Yosys, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3 with
-NumPy and the IHP SG13G2 PDK (`$PDK_ROOT`, with the flow platform under
-`$FLOW_HOME`).
+NumPy, `unshare` and `setarch` from util-linux, and the IHP SG13G2 PDK
+(`$PDK_ROOT`, with the flow platform under `$FLOW_HOME`).
 
 ## Building
 
@@ -124,7 +124,7 @@ NumPy and the IHP SG13G2 PDK (`$PDK_ROOT`, with the flow platform under
 | `make gds` | clock tree with balancing (each macro clock net fed from above its region buffer, the branch gates' delay ahead of their clock pins, the trunk's and the synthesis gates' nets divided by region), global route with repair, detailed route, the repair rounds on the extracted routed database (functional and shift constraints in turn, until neither finds work, at most `ECO_ROUNDS` = 4, so that the last is a shift round; the functional rounds give the SRAM read registers and late clock-gate enables delay cells on their clocks, within their launch slack and the port skew limits, and bring the tx port registers and the tx_clk register to clk's mean, and every driver over 0.8 ns of slew on a path under 0.05 ns of setup slack gets an sg13g2_buf_4; a second electrical repair with 10% margin follows each round's hold cells and diodes; the shift rounds keep their hold cells off the nets that have under 1.0 ns of functional setup slack; violating nets are routed again up to three times, and long macro inputs get diodes), finish with a clock report per corner, and the GDS with seal ring and fill |
 | `make signoff` | the full sign-off run in all modes and corners on the GDS, in build/flow/signoff, then the project checks, the hand-off views and the analyses (`make project-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make project-checks` | layout checks (utilization, spares, decap share, TopMetal2 spacing, net names, clock-pin slew, routing layers), gate-level scan shift, BIST and standby power on the final netlist, the four-state simulation, the fill script's bad-input test, and the stricter antenna deck on the final GDS (`make antenna-strict`, about 30 minutes) |
-| `make handoff` | the hand-off views and tables from the final database and the sign-off run (doc/handoff.rst), in build/flow/handoff; `make handoff-test` feeds each script a broken input |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and tables from the final database and the sign-off run, with the check of the LEF and the timing models (doc/handoff.rst), in build/flow/handoff; `make handoff-test` feeds each script a broken input |
 | `make analyses` | the peak workload's activity, the IR drop at 1.25 times its power, and the standby share (doc/analyses.rst); `make analyses-test` feeds each script a broken input |
 | `make eco-metal` | the metal-only ECO stage on spare cells, run on a copy of the final database in build/eco_metal with the example change of doc/eco.rst; `make eco-metal-signoff` judges its GDS in its own out folder, and `make eco-metal-test` feeds the stage a moved cell and a changed untouched wire |
 | `make layout-checks-test`, `make gate-scan-bad`, `make gate-bist-bad`, `make gate-standby-bad`, `make antenna-strict-test` | each project check on a broken input, which it must reject |
@@ -142,4 +142,6 @@ randomization off, a fixed environment, and the checkout and the build folder
 mounted at fixed paths in a mount namespace of its own (`unshare`, which maps a
 user other than root to root in a user namespace). Three clones at paths of
 different lengths, one of them started from another shell environment, then
-wrote the same databases up to and including the tree stage.
+wrote the same tree-stage database, and clones at other paths wrote the
+same databases through global and detailed routing and the first repair
+round.
