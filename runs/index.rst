@@ -578,3 +578,12 @@ folder.
      - 0 router, 0 DRC markers
      - 858,946 (sign-off)
      - Eighteenth route
+   * - nineteenth pass, the release run of release 1.1: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 0f482fa (OpenROAD stages through flow/openroad.sh), 8 threads, beside a clone's first repair round until 05:31
+     - second repair round; stopped in the third, so no finish, GDS or sign-off run
+     - -0.872 at global route, -1.516 before the first repair round (flow)
+     - -4.957 at global route (flow)
+     - -5.117 in shift before the second round (flow)
+     - 0
+     - 0 router violations after routing and after rounds 1 and 2
+     - 869,658 after round 2 (flow)
+     - Nineteenth route

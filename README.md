@@ -38,6 +38,14 @@ database had written different databases, and with it two runs wrote the
 same one. A stage then repeats exactly only with the same environment,
 paths and thread count (run record Eighteenth route, section Repeatability).
 
+The nineteenth pass (runs/nineteenth_route.rst), started as the release
+run of release 1.1 from commit 0f482fa, was stopped after its second repair
+round, because its rounds took about an hour each on this machine; it gave
+no verdict. Its commit adds the LEF and Liberty views and their check to
+`make handoff`, which have run only on a routed test database, and the pass
+wrote the same databases as a clone at another path through its first
+repair round.
+
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed. The
 hand-off notes and the analyses describe the eighteenth pass's database;
@@ -45,8 +53,8 @@ the metal-only ECO document still describes release 1.0's. Since 91d6e49 the
 flow has changed only in the clock tree (flow/cts.tcl,
 flow/clock_balance.tcl), in the repair rounds (flow/eco.tcl,
 flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in
-`read_corner_spef` (flow/common.tcl), in the `setarch` prefix
-(flow/physical.mk), and in the bench's clock generator
+`read_corner_spef` and the stage paths (flow/common.tcl), in the way
+OpenROAD is started (flow/openroad.sh), and in the bench's clock generator
 (tb/carillon_exc_tb.sv, 6a8aeb7, the same clocks from two initial blocks in
 place of a fork); no RTL or constraint file changed.
 
