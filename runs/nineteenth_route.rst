@@ -8,13 +8,13 @@ The nineteenth pass was started as the release run of release 1.1: one
 locked limits beside the clone, at 04:26 UTC. Commit 0f482fa runs every
 OpenROAD stage through `flow/openroad.sh` (commit 21eb655), and its
 `make handoff` writes the abstract LEF and the Liberty models with their
-check and splits the clock group of the power table (commit 0f482fa). No
+check and splits the clock group of the power table. No
 RTL or constraint file changed since the eighteenth pass.
 
 The pass did not end. Its first repair round alone took 69 minutes and its
 second 60 (the eighteenth pass's four rounds took about 1 hour 40 minutes
 together, beside another pass), and at that rate its sign-off run could
-not have ended within the session. It was stopped at 07:51, in the third
+not have ended in the time available. It was stopped at 07:51, in the third
 round's repair. It therefore gives no sign-off verdict, no views and no
 release. What it showed is recorded below.
 
@@ -27,8 +27,9 @@ eighteenth pass's 32,817, and its tree stage and global route differed. On
 the present machine that commit's synthesis gave the same netlist to the
 byte in three clones: the first at /tmp/s1/main, the second at
 /tmp/s3/main, a path of the same length, and the third at
-/tmp/s2/longer/path/here/main. The difference in synthesis therefore lies
-with the machine and its tool build, not with the path. The OpenROAD stages
+/tmp/s2/longer/path/here/main. The difference in synthesis is therefore
+likely to lie with the machine or its tool build, not with the path; the
+earlier machine was not available to show it. The OpenROAD stages
 of the three clones wrote the same databases through placement, and the
 tree stage of the third wrote another database (its log first differs at
 the legalisation after the macro clock step), while the first two wrote the
