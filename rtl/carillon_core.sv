@@ -100,6 +100,7 @@ module carillon_core #(
   logic [63:0] send_audio_data;
   logic        frame_aligned;
   logic        frame_ready;
+  logic        frame_ready_next;
   logic [7:0]  frame_position;
   logic        audio_late;
   logic        block_late;
@@ -266,6 +267,7 @@ module carillon_core #(
     .send_audio_data,
     .frame_aligned,
     .frame_ready,
+    .frame_ready_next,
     .frame_position,
     .audio_late,
     .block_late,
@@ -527,7 +529,7 @@ module carillon_core #(
     .rst_n      (rst_trunk_n),
     .pps,
     .run,
-    .frame_ready,
+    .frame_ready_next,
     .loop_busy,
     .output_parked,
     .bist_busy,

@@ -37,6 +37,7 @@ module frame_buffer (
   // state and status
   output logic        frame_aligned,
   output logic        frame_ready,
+  output logic        frame_ready_next,
   output logic [7:0]  frame_position,
   output logic        audio_late,
   output logic        block_late,
@@ -155,6 +156,7 @@ module frame_buffer (
   // frame state
   logic        aligned_q;
   logic        ready_q;
+  logic        ready_next;
   logic        first_frame_q;
   logic [7:0]  position_q;
   logic [8:0]  free_blocks_q;
@@ -339,11 +341,30 @@ module frame_buffer (
   assign release_count = 2'(strobe_release) + 2'(mapper_release_q) + 2'(abandoned_release);
   assign free_blocks_next = free_blocks_step[3'(release_count) + 3'(!coded_block_complete)];
 
+  // The symbol timer decides a strobe in the cycle before it, and this block
+  // acts on it in the strobe cycle with ready_q. The timer therefore reads
+  // the ready of the strobe cycle, with this cycle's frame completion,
+  // realignment and BIST applied, and both see one frame state.
+  always_comb begin
+    if (bist_busy || (pop_type && realign)) begin
+      ready_next = 1'b0;
+    end else begin
+      ready_next = ready_q || (frame_complete && first_frame_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
   // frame alignment, position and the writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_q          <= 1'b0;
-      ready_q            <= 1'b0;
       first_frame_q      <= 1'b0;
       position_q         <= 8'd0;
       free_blocks_q      <= 9'd0;
@@ -361,13 +382,11 @@ module frame_buffer (
       read_base_low_q    <= FIRST_BETA_LOW;
     end else if (bist_busy) begin
       aligned_q     <= 1'b0;
-      ready_q       <= 1'b0;
       first_frame_q <= 1'b0;
       position_q    <= 8'd0;
       free_blocks_q <= 9'd0;
     end else if (pop_type && realign) begin
       aligned_q          <= 1'b1;
-      ready_q            <= 1'b0;
       first_frame_q      <= 1'b1;
       position_q         <= 8'd0;
       free_blocks_q      <= ALL_BLOCKS;
@@ -404,7 +423,6 @@ module frame_buffer (
 
       if (frame_complete && first_frame_q) begin
         first_frame_q <= 1'b0;
-        ready_q       <= 1'b1;
       end
 
       // the reader moves on at every strobe once the frame is ready
@@ -815,6 +833,7 @@ module frame_buffer (
   assign send_audio_data = data_q;
   assign frame_aligned = aligned_q;
   assign frame_ready = ready_q;
+  assign frame_ready_next = ready_next;
   assign frame_position = position_q;
   assign audio_late = audio_late_q;
   assign block_late = block_late_q;

@@ -4,7 +4,7 @@ module symbol_timer (
   input  logic        pps,
 
   input  logic        run,
-  input  logic        frame_ready,
+  input  logic        frame_ready_next,
   input  logic        loop_busy,
   input  logic        output_parked,
   input  logic        bist_busy,
@@ -133,8 +133,9 @@ module symbol_timer (
 
   // Run and standby. Every decision is taken in the cycle before the strobe,
   // so the branch gates open and the branch resets release at the edge that
-  // starts the strobe cycle.
-  assign start_allowed = run && frame_ready && !bist_busy && !bist_start;
+  // starts the strobe cycle. The frame buffer acts on the strobe in the
+  // strobe cycle, so the decision reads its ready as it stands then.
+  assign start_allowed = run && frame_ready_next && !bist_busy && !bist_start;
 
   always_comb begin
     state_next = state_q;
