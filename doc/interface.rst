@@ -133,9 +133,9 @@ Host port
 
 A nibble is transferred at a rising edge of `host_clk` at which `host_valid`
 and `host_ready` are both high. `host_ready` is launched by `host_clk`, so the
-host sees it one edge ahead. Inputs are held 2 ns after the edge and are valid
-18 ns before it at the pad (timing budgets in the Carillon-EXC
-specification).
+host sees it one edge ahead. Inputs are valid from 18 ns after a rising edge
+of `host_clk` to 2 ns after the next, at the pad (timing budgets in the
+Carillon-EXC specification).
 
 Host blocks
 ~~~~~~~~~~~
@@ -166,7 +166,9 @@ nibbles, most significant first, and the unused lower half of an audio block's
 last word is written as zero. A block of another type is dropped up to the
 next `host_sof`. A `host_sof` inside a block ends that block. The ended block
 is not counted, and the next block of its kind takes its place, although words
-of it that were complete may already have been written.
+of it that were complete may already have been written. An ended frame-start
+block still aligns the frame, and the next coded block of either type becomes
+block 0.
 
 Acceptance
 ~~~~~~~~~~
@@ -221,11 +223,12 @@ master at the next rising edge. A frame starts when `spi_cs_n` falls and has
      - write data, bit 31 first
      - the addressed register, bit 31 first (bit `48 - j` is launched at edge `j - 1` and sampled at edge `j`); a write frame returns the value before the write
 
-A write is applied when the 48th edge has been received, 3 to 6 cycles of `clk`
-after that edge. A frame with fewer than 48 edges writes nothing, and edges
-after the 48th are ignored. Read data is taken from the register file once,
-between the 9th and the 16th edge. `spi_cs_n` must be high for at least 50 ns
-between frames, which resets the bit counter.
+A write is applied when the 48th edge has been received, 3 to 6 cycles of
+`clk` after that edge, and the register holds the new value from the next
+cycle on. A frame with fewer than 48 edges writes nothing, and edges after the
+48th are ignored. Read data is taken from the register file once, between the
+9th and the 16th edge. `spi_cs_n` must be high for at least 50 ns between
+frames, which resets the bit counter.
 
 Test mode
 ---------
@@ -264,7 +267,7 @@ read as 0, and writes to them are ignored.
      - `CONTROL`
      - read, write
      - 0
-     - bit 0 `RUN`, bit 1 `SOFT_RESET` (write 1, reads 0), bit 2 `PPS_SYNC` (write 1 to arm, reads 1 while armed), bit 3 `BIST_START` (write 1, reads 0)
+     - bit 0 `RUN`, bit 1 `SOFT_RESET` (write 1, reads 0), bit 2 `PPS_SYNC` (write 1 to arm, writing 0 has no effect, reads 1 while armed), bit 3 `BIST_START` (write 1, reads 0); a write that sets `SOFT_RESET` leaves `RUN` at 0
    * - 0x02
      - `STATUS`
      - read, write 1 to clear bits 5:0
@@ -311,7 +314,10 @@ read as 0, and writes to them are ignored.
      - 0
      - fail flags: bits 4:0 F0 to F4, bits 8:5 B0 to B3, bits 10:9 S0 and S1
 
-`alarm` is the OR of `STATUS` bits 5:0.
+`alarm` is the OR of `STATUS` bits 5:0. The state bits of `STATUS` follow
+their events within a few cycles, and the exact cycle is free. `BIST_DONE` is
+set 5,154 cycles after `BIST_START` is applied. `PPS_LOCKED` is set by the
+first phase load and cleared only by `rst_n`.
 
 Shadow registers
 ~~~~~~~~~~~~~~~~
@@ -319,8 +325,9 @@ Shadow registers
 The shadowed registers are copied at every strobe that starts a loop, and the
 loop of that symbol uses the copies. The output unit uses the `CARRIER` copy
 of the loop that made the composite it sends (for a symbol sent without a
-composite, the copy taken at the last strobe). A write applied in the cycle of
-a strobe is not seen by that strobe's copy and takes effect at the next one.
+composite, the copy taken at the strobe before the one that streams it). A
+write applied in the cycle of a strobe is not seen by that strobe's copy and
+takes effect at the next one.
 
 Where requests meet
 -------------------
@@ -340,10 +347,14 @@ Where requests meet
      - a write applied in the strobe cycle or later takes effect at the next strobe
    * - `RUN` written between strobes
      - taken at the next strobe as it stood one cycle before it; a write applied in that last cycle waits for the strobe after
+   * - frame 0 completed against a strobe that would start a loop
+     - when the last word of frame 0 is written in the last cycle before the strobe or earlier, that strobe counts the frame and starts the loop of symbol 0; when it is written in the strobe cycle or later, the position stays 0 and the next strobe starts symbol 0
+   * - a frame-start block out of sequence against a strobe that starts a loop from standby
+     - `FRAME_SLIP` in either case; when the block's type nibble is taken in the last cycle before the strobe or earlier, the block realigns the frame and no loop starts; when it is taken in the strobe cycle or later, the loop starts and the block is stored in sequence
    * - `PPS_SYNC` while the output runs
      - stays armed; the phase is taken at the first `pps` edge after the output has stopped
    * - `pps` edge and strobe in one cycle
-     - the phase load or check sees the count of that cycle; a loaded phase replaces the count, and the strobe of that cycle still happens
+     - the phase load or check sees the count of that cycle; a loaded phase replaces the count, and the strobe of that cycle still happens. The strobe that starts streaming ends the stopped state, so an armed edge dated in its cycle does not load
    * - a sticky `STATUS` bit set in the cycle of a write that clears it
      - the bit stays set
    * - soft reset against host traffic
@@ -351,7 +362,7 @@ Where requests meet
    * - soft reset against SPI traffic
      - SPI frames and the register file are not affected, except that `CONTROL.RUN` is cleared and a BIST run is aborted, with `BIST_DONE` and `BIST_RESULT` cleared
    * - `rst_n` against any traffic
-     - everything is discarded; SRAM contents are kept but not used until rewritten
+     - everything else is discarded, and SRAM contents are kept. The frame is used only after a new alignment, and an audio slot that is not rewritten is used as it is, with `AUDIO_LATE`
    * - `BIST_START` outside standby
      - ignored
    * - `BIST_START` applied two cycles before a strobe that would start a loop
@@ -359,6 +370,6 @@ Where requests meet
    * - `BIST_START` applied in the last cycle before a strobe that starts a loop
      - the loop starts and `BIST_START` is ignored, as outside standby
    * - host blocks while BIST runs
-     - wait in the FIFO; after BIST the frame is unaligned
+     - wait in the FIFO; a block in progress when BIST starts is dropped up to the next `host_sof`, and after BIST the frame is unaligned
    * - `RUN` while BIST runs
      - taken at the first strobe after BIST has finished

@@ -42,7 +42,7 @@ streamed at the next strobe.
      - five 512x64 SRAMs: coded bits of one frame, interleaved in place, and the audio ring; serves the mapper, envelope and output unit
      - trunk, frame read
    * - `mapper`
-     - clears the banks, maps QPSK, 16-QAM and 64-QAM points, writes reference points
+     - maps QPSK, 16-QAM and 64-QAM points, writes reference points
      - transform
    * - `xform_engine`
      - pass sequencer, four 256x32 two-port banks, bank addressing, crossbar, twiddle ROM, `BUTTERFLY_UNITS` copies of `butterfly`
@@ -549,7 +549,7 @@ stream it, the output sends the host alone for that symbol and raises
 Schedule
 --------
 
-.. list-table:: Cycles per symbol, measured in the loop's unit simulation
+.. list-table:: Cycles of the loop's steps, measured in its unit simulation before the second clip
    :header-rows: 1
 
    * - Step
@@ -561,35 +561,44 @@ Schedule
    * - inverse transform, 10 stages and a drain each
      - 5,210
      - 2,650
-   * - envelope pass, with the second clip of samples 968 to 1,023
-     - 1,109
-     - 569
+   * - envelope pass
+     - 1,046
+     - 534
    * - forward transform
      - 5,210
      - 2,650
    * - projection, one bin a cycle
      - 172
      - 172
-   * - one iteration
-     - 11,701
-     - 6,041
    * - copy-out
      - 1,035
      - 523
-   * - symbol at 32 iterations, from the loop start to the last composite write
-     - 380,847
-     - 196,655
 
-The second clip adds 63 cycles a pass with one unit and 35 with two, because
+The second clip of samples 968 to 1,023 lengthens the envelope pass, because
 its reads start eight cycles after the last read of the main sweep (three for
-the host waveform to finish and five to restart it) and take 56 samples. The figures with the second clip are the
-earlier unit-simulation figures plus that cost, which the testbench confirms
-for one unit (11,711 cycles an iteration and 381,125 a symbol in `workload`,
-63 and 2,014 more than before). With two units one iteration stays within the plan's 7,000 cycles. With
-either, a symbol stays within 675,000 cycles, which is the specification's
-goal `bench_symbol_cycles`. The
-testbench measures both (`FIGURE symbol_cycles`, from the strobe that starts
-the loop to the last write of the composite, and `FIGURE iteration_cycles`).
+the host waveform to finish and five to restart it) and take 56 samples. The
+testbench measures the whole loop of the RTL in its `workload` run
+(`FIGURE iteration_cycles`, and `FIGURE symbol_cycles` from the strobe that
+starts the loop to the last write of the composite):
+
+.. list-table:: Cycles of the RTL at 32 iterations, `workload` run
+   :header-rows: 1
+
+   * - Figure
+     - One butterfly unit
+     - Two butterfly units
+   * - one iteration
+     - 11,711
+     - 6,054
+   * - symbol
+     - 381,125
+     - 196,939
+
+The one-unit figures come from the bench run of sign-off at commit 920aac0,
+and the two-unit figures from the same run with `BUTTERFLY_UNITS` set to 2 in
+`carillon_exc`, built apart. With two units one iteration stays within the
+plan's 7,000 cycles. With either, a symbol stays within 675,000 cycles, which
+is the specification's goal `bench_symbol_cycles`.
 
 Symbol timing
 -------------
@@ -604,10 +613,11 @@ phase from `pps` only on request:
 * Setting `PPS_SYNC` arms the timer. The next rising edge of `pps` seen while
   the output is stopped loads the count with `PPS_PHASE` and clears the arm.
   An edge seen while the output runs leaves the timer armed.
-* After the first phase is taken, every later `pps` edge is checked. The
-  advance of the count since the last edge, modulo 675,000, must lie inside
-  the window of the table below, or `PPS_ERROR` is raised. The next check
-  counts from the new edge, whether it passed or not.
+* After the first phase is taken, every later `pps` edge that loads no phase
+  is checked. The advance of the count since the last edge, modulo 675,000,
+  must lie inside the window of the table below, or `PPS_ERROR` is raised. The
+  next check counts from the new edge, whether it passed or not. An edge that
+  loads a phase is not checked, and the next check counts from it.
 * Standby does not retake the phase, so the frame position stays current
   through a standby of any length.
 * The check counts from the loaded phase as if the count had been
@@ -678,10 +688,11 @@ has read its last word frees its symbol's storage at that strobe.
   streams that symbol. The timer can still take a `pps` phase between these
   two strobes, because the output is stopped.
 * Running: every strobe starts a loop and streams the last composite.
-* Stop: at the first strobe with `RUN` clear, no loop starts. The output
-  presents the last sample of the previous symbol in the first sample slot,
-  then parks `tx_clk` and `tx_strobe` low and `tx_data` at zero, and only then
-  is the output branch clock gated and the branches held in reset.
+* Stop: at the first strobe with `RUN` clear, no loop starts. The composite
+  of a loop still running at the stop strobe is never sent. The output presents the last sample of the previous symbol in the first
+  sample slot, then parks `tx_clk` and `tx_strobe` low and `tx_data` at zero,
+  and only then is the output branch clock gated and the branches held in
+  reset.
 
 Standby is the hot-standby state of a main and alternate exciter pair. Its
 standard-cell power must stay below 15% of full load, which the branch gates
@@ -940,8 +951,9 @@ Memory BIST
 BIST pins. It broadcasts each operation to the collars, which drive the BIST
 pins, compare the registered read data and keep a sticky fail flag. The 256-word
 banks ignore addresses 256 to 511, write through port B and read through port
-A, and as in a pass no BIST cycle reads and writes one row of a bank. BIST starts on `BIST_START` only in standby, blocks functional access to
-every macro while it runs, and leaves the frame unaligned.
+A, and as in a pass no BIST cycle reads and writes one row of a bank. BIST starts on `BIST_START` only in standby and blocks functional access to
+every macro while it runs. BIST leaves every macro at zero, the frame
+unaligned and the audio ring empty.
 
 Floorplan
 ---------
@@ -1026,12 +1038,10 @@ Sizes
 `BUTTERFLY_UNITS` was chosen from the first synthesis of the whole design,
 which gave 41,511 standard cells (buffers and tie cells aside) with two units
 and 28,770 with one (31,152 with tie cells). One unit comes nearest the
-planned 31,000 cells, and its 378,831 cycles a symbol at 32 iterations stay
-within the 675,000 of a symbol period, although one iteration (11,638
-cycles) exceeds the 7,000 that the plan allows for two units. With the second
-clip of positions 0 to 55 the figures are 381,125 and 11,711 cycles (sign-off
-bench of the fifth pass). Two units remain a parameter setting, with the same
-RTL.
+planned 31,000 cells, and its symbol at 32 iterations stays within the
+675,000 cycles of a symbol period, although one iteration exceeds the 7,000
+cycles that the plan allows for two units (section Schedule). Two units remain
+a parameter setting, with the same RTL.
 
 The core outline follows from 52% utilization at RTL freeze (cells and macros
 over the core). The macros take 1.44 mm2 (seven 784.48 x 191.34 um and four
