@@ -350,7 +350,7 @@ Where requests meet
    * - frame 0 completed against a strobe that would start a loop
      - when the last word of frame 0 is written in the last cycle before the strobe or earlier, that strobe counts the frame and starts the loop of symbol 0; when it is written in the strobe cycle or later, the position stays 0 and the next strobe starts symbol 0
    * - a frame-start block out of sequence against a strobe that starts a loop from standby
-     - `FRAME_SLIP` in either case; when the block's type nibble is taken in the last cycle before the strobe or earlier, the block realigns the frame and no loop starts; when it is taken in the strobe cycle or later, the loop starts and the block is stored in sequence
+     - `FRAME_SLIP` in either case; when the block's type nibble is taken from the FIFO in the last cycle before the strobe or earlier, the block realigns the frame and no loop starts; when it is taken in the strobe cycle or later, the loop starts and the block is stored in sequence
    * - `PPS_SYNC` while the output runs
      - stays armed; the phase is taken at the first `pps` edge after the output has stopped
    * - `pps` edge and strobe in one cycle

@@ -112,8 +112,8 @@ Runs
      - The host port runs at 25 MHz with gaps. Coded blocks before alignment are dropped without holding the host off, and blocks of unknown type are dropped. A frame-start block at block 3 raises `FRAME_SLIP` and aligns the frame again. A coded and an audio block are ended by `host_sof`. `FRAME_READY` rises exactly at the last nibble of frame 0. The run raises `AUDIO_LATE`, holds a second audio block until the next strobe, raises `BLOCK_LATE` and `COMPOSITE_LATE`, and compares the host sent alone with the vectors.
      - R1, P2 (late replacing block), P3 (alignment while stopped)
    * - `frames`
-     - Frame 1 is sent at one block a symbol at 25 MHz, each block queued before the strobe that frees it, with the symbol period shortened by `pps` loads in standby. Frame 1 holds an unknown block and a block ended by `host_sof`. Symbol 0 of frame 1, read through the interleaver applied twice, runs at one iteration, and its first 64 samples are compared.
-     - R3 (shortened), P2
+     - Frame 1 is sent at one block a symbol at 25 MHz, each block queued before the strobe that frees it, with the symbol period shortened by `pps` loads in standby. Frame 1 holds an unknown block and a block ended by `host_sof`. Symbol 0 of frame 1, read through the interleaver applied twice, runs at one iteration, and its first 64 samples are compared. The frame state is then swept across a strobe that would start a loop. The strobe is placed with `pps` 8, 7, 6, 5 and 4 cycles after the cycle of the `host_clk` edge that takes a nibble, and each lead takes three cases, each from the frame aligned at block 0 that the case before leaves: a frame-start block at block 1 with `RUN` set, the last nibble of frame 0 with `RUN` set, and a frame-start block at block 1 in standby. A lead of 7 puts frame 0's last write, and a lead of 6 the type nibble's exit from the FIFO, in the cycle before the strobe. `STATUS`, `FRAME_POSITION`, `LOOP_RUNNING` and `FRAME_READY` must give one of the two outcomes that the interface specification allows, and the symbol that follows is compared over 8 samples (or the pins must stay parked). An earlier nibble must never give the later outcome, and each sweep with `RUN` set must show both. A soft reset ends each stream.
+     - R3 (shortened), P2, frame completion and frame start against a loop-starting strobe
    * - `timer`
      - A `pps` edge before any phase is neither loaded nor checked. `PPS_PHASE` of 700,000 loads 0. Edges 180,000 and 180,002 cycles on pass, one 180,003 cycles on raises `PPS_ERROR`, and the next check counts from the failed edge. Standby `pps` edges move no strobe and keep the frame position, and the symbol at the kept position is compared. The run then applies `rst_n` for 20 cycles of `clk`, as at power-on, and takes a new phase in standby. The next seven `pps` edges follow each other by 179,000, 177,998, 180,002, 177,997, 179,000, 180,003 and 854,000 cycles. The edges 177,997 and 180,003 cycles on must raise `PPS_ERROR` and `alarm` within 40 cycles, and every other edge must leave both low. Each check counts from the edge before it, failed or not, and the last spacing is one symbol longer than the nominal advance. `alarm` is also checked low two cycles before each edge, and `PPS_ERROR` is cleared after each failed one.
      - R4, P1 (`pps` in standby retakes the phase only when armed), P5
@@ -153,45 +153,46 @@ that runs a loop. Projection runs only with one or more iterations, which
      - Wall time (s)
    * - `workload`
      - 1,146,600
-     - 4.3
+     - 7.9
    * - `spi`
      - 270,959
-     - 0.8
+     - 1.7
    * - `host_limits`
      - 222,907
-     - 0.5
+     - 1.2
    * - `frames`
-     - 339,234
-     - 0.8
+     - 1,191,822
+     - 5.0
    * - `timer`
      - 2,723,836
-     - 6.7
+     - 10.0
    * - `standby`
      - 847,240
-     - 2.8
+     - 6.5
    * - `bist`
      - 424,361
-     - 1.4
+     - 3.1
    * - `reset_host`
      - 131,293
-     - 0.3
+     - 0.7
    * - `reset_soft`
      - 278,720
-     - 0.6
+     - 0.9
    * - `reset_both +seed=1`
      - 355,039
-     - 0.9
+     - 1.8
    * - `test_mode`
      - 1,000
-     - 0.01
+     - 0.02
    * - `levels`
      - 744,988
-     - 2.5
+     - 3.7
 
-The twelve runs take about 22 s together, measured while the sign-off check
-runs them two at a time, and `timer`, the longest, takes 6.7 s of the 15 s
-that a run is allowed. The workload gives `symbol_cycles` 381,125 and
-`iteration_cycles` 11,711.
+The twelve runs take about 42 s together in the sign-off bench check run four
+at a time beside a flow run of 8 threads (on the RTL of commit 920aac0, with
+the bench as committed beside this table), and `timer`, the longest, takes
+10.0 s of the 15 s that a run is allowed. The workload gives `symbol_cycles`
+381,125 and `iteration_cycles` 11,711.
 
 Symbol cycles
 -------------

@@ -3,7 +3,7 @@ function automatic longint run_limit(input string name);
     "workload": return 1400000;
     "timer": return 3200000;
     "standby": return 1200000;
-    "frames": return 700000;
+    "frames": return 1600000;
     "host_limits": return 600000;
     "reset_both": return 800000;
     "levels": return 1000000;
@@ -455,6 +455,221 @@ task automatic run_frames();
   stream_from(strobe);
   expect_samples(strobe, QUICK, 1'b0, 0, 0, 64, 1'b1);
   expect_sticky(6'd0, "end of frames");
+
+  restart(10.0);
+  strobe_edge_sweep();
+endtask
+
+// frame completion and realignment in the cycles around a strobe
+
+// the next host_clk edge at least ahead_ns away that lies a quarter to 0.6 of a clk period after a
+// rising edge of clk, so that the FIFO's synchronizer takes a nibble of that edge at a known edge
+function automatic real host_edge_clear_of_clk(input real ahead_ns);
+  real edge_ns = host_edge_ns[$];
+  real phase;
+  do begin
+    edge_ns += host_period_ns;
+    phase = edge_ns / clk_period_ns - 0.5 - $floor(edge_ns / clk_period_ns - 0.5);
+  end while (edge_ns < $realtime + ahead_ns || phase < 0.25 || phase > 0.6);
+  return edge_ns;
+endfunction
+
+// places a strobe lead cycles after the cycle of a host_clk edge, and returns between the two
+// edges before it, so that the first nibble pushed then is taken at that edge
+task automatic strobe_after_host_edge(input int lead, output longint strobe);
+  real edge_ns = host_edge_clear_of_clk(8000.0);
+  strobe = cycle_of(edge_ns) + lead;
+  reg_write(PPS_PHASE, SYMBOL_CYCLES - 200);
+  reg_write(CONTROL, control_value | PPS_SYNC);
+  pps_pulse_at(strobe - 203);
+  #(edge_ns - 1.5 * host_period_ns - $realtime);
+endtask
+
+task automatic read_position(output logic [31:0] status, output int position);
+  logic [31:0] value;
+  read_status(status);
+  reg_read(FRAME_POSITION, value);
+  position = int'(value);
+endtask
+
+// a soft reset ends a stream at once, where a stop strobe would take a whole symbol, and leaves the
+// frame unaligned
+task automatic stop_by_soft_reset(input string what);
+  logic [31:0] value;
+  tx.quiet_until = cycle + 400;
+  reg_write(CONTROL, RUN | SOFT_RESET);
+  control_value = 0;
+  wait_cycles(64);
+  tx.park_check = 1'b1;
+  tx.forget();
+  wait_ready(160, what);
+  read_status(value);
+  if (value[STREAMING] || value[LOOP_RUNNING] || value[FRAME_ALIGNED])
+    fail($sformatf("%s: STATUS %08x after the soft reset", what, value));
+  push_coded(0, FRAME_START);
+  wait_host_drained(20000, what);
+endtask
+
+// Frame 0 is completed by its last nibble, taken lead cycles before a strobe with RUN set. That
+// strobe either counts the frame and starts symbol 0, or leaves the position at 0 for the next
+// strobe to start symbol 0. Symbol 0 must then be the symbol streamed.
+task automatic last_nibble_before_strobe(input int lead, output bit counted);
+  string what = $sformatf("last nibble of frame 0 %0d cycles before a strobe", lead);
+  logic [63:0] last_word = frame_words[FRAME_BLOCKS * BLOCK_WORDS - 1];
+  logic [31:0] value;
+  int position;
+  longint strobe;
+  longint early;
+  longint late;
+
+  // audio 0 goes first, since its host_sof would end the unfinished block
+  push_audio(0);
+  for (int block = 1; block < FRAME_BLOCKS - 1; block++)
+    push_coded(block, CODED);
+  push_coded(FRAME_BLOCKS - 1, CODED, 143);
+  wait_host_drained(400000, what);
+  expect_state(FRAME_READY, 1'b0, what);
+
+  set_control(RUN);
+  strobe_after_host_edge(lead, strobe);
+  host.push(1'b0, last_word[3:0]);
+  wait_until(strobe + 1);
+  read_position(value, position);
+  counted = value[LOOP_RUNNING];
+  note($sformatf("%s: STATUS %08x, position %0d", what, value, position));
+  if (!value[FRAME_READY])
+    fail($sformatf("%s: frame not ready after the strobe (STATUS %08x)", what, value));
+  else if (position != (counted ? 1 : 0))
+    fail($sformatf("%s: position %0d %s a loop (STATUS %08x)", what, position, counted ? "with" : "without", value));
+
+  // not counted: the next strobe starts symbol 0, with audio 0 sent again for its loop slot
+  if (!counted) begin
+    push_audio(0);
+    wait_host_drained(40000, what);
+    strobe_soon(300, strobe);
+    wait_until(strobe + 1);
+    read_position(value, position);
+    if (!value[LOOP_RUNNING] || position != 1)
+      fail($sformatf("%s, next strobe: STATUS %08x with position %0d", what, value, position));
+  end
+
+  push_audio(1);
+  push_coded(0, CODED);
+  loop_span(strobe, 100000, early, late);
+  wait_host_drained(40000, what);
+  strobe_soon(300, strobe);
+  stream_from(strobe);
+  expect_samples(strobe, ZERO, 1'b0, 0, 0, 8, 1'b1);
+  stop_by_soft_reset(what);
+endtask
+
+// A frame-start block at block 1 of frame 1 has its type nibble taken lead cycles before a strobe.
+// Either the frame is realigned first and no loop starts, or, with RUN set, the loop starts and the
+// block is stored in sequence, never both. While stopped the frame is always realigned.
+task automatic frame_start_before_strobe(input int lead, input bit run, output bit realigned);
+  string what = $sformatf("frame-start block %0d cycles before a strobe with RUN %0d", lead, run);
+  logic [31:0] value;
+  int position;
+  longint strobe;
+  longint early;
+  longint late;
+
+  // frame 0 whole, symbols 0 and 1 taken in standby and block 0 of frame 1 written
+  for (int block = 1; block < FRAME_BLOCKS; block++)
+    push_coded(block, CODED);
+  wait_host_drained(400000, what);
+  expect_position(0, what);
+  set_control(32'h0);
+  strobe_soon(300, strobe);
+  push_coded(0, CODED);
+  wait_until(strobe + 20);
+  strobe_soon(300, strobe);
+  wait_until(strobe + 20);
+  push_audio(2);
+  wait_host_drained(40000, what);
+  read_position(value, position);
+  if (!value[FRAME_READY] || value[LOOP_RUNNING] || position != 2)
+    fail($sformatf("%s, before: STATUS %08x with position %0d", what, value, position));
+
+  // the block's lateness at the strobe depends on the order taken, so BLOCK_LATE is not judged
+  if (run)
+    set_control(RUN);
+  sticky_may = 6'b011000;
+  strobe_after_host_edge(lead, strobe);
+  push_coded(0, FRAME_START);
+  wait_until(strobe + 1);
+  read_position(value, position);
+  realigned = !value[FRAME_READY];
+  note($sformatf("%s: STATUS %08x, position %0d", what, value, position));
+  if (!value[FRAME_SLIP] || !value[FRAME_ALIGNED])
+    fail($sformatf("%s: no slip or no alignment (STATUS %08x)", what, value));
+  if (realigned && value[LOOP_RUNNING])
+    fail($sformatf("%s: a loop started on the realigned frame (STATUS %08x, position %0d)", what, value, position));
+  else if (realigned ? position != 0 : (!run || !value[LOOP_RUNNING] || position != 3))
+    fail($sformatf("%s: STATUS %08x with position %0d", what, value, position));
+  wait_host_drained(20000, what);
+
+  // realigned: the next strobe starts nothing and streams nothing
+  // in sequence: the next strobe streams symbol 2
+  if (realigned) begin
+    strobe_soon(300, strobe);
+    wait_until(strobe + 1);
+    read_position(value, position);
+    if (value[LOOP_RUNNING] || value[STREAMING] || value[FRAME_READY] || position != 0)
+      fail($sformatf("%s, next strobe: STATUS %08x with position %0d", what, value, position));
+    wait_until(strobe + 3 * SLOT_CYCLES);
+    expect_no_samples(what);
+  end else begin
+    push_coded(2, CODED);
+    push_audio(3);
+    loop_span(strobe, 100000, early, late);
+    wait_host_drained(40000, what);
+    strobe_soon(300, strobe);
+    stream_from(strobe);
+    expect_samples(strobe, ZERO, 1'b0, 2, 0, 8, 1'b1);
+    stop_by_soft_reset(what);
+  end
+  read_status(value);
+  clear_sticky(value[5:0]);
+  sticky_may = '0;
+endtask
+
+// Each lead is taken by a frame-start block with RUN set, by the last nibble of frame 0 and by a
+// frame-start block in standby. Every case starts from a frame aligned at block 0, which the case
+// before it leaves. A lead of 7 puts the last write of frame 0, and a lead of 6 the type nibble's
+// exit from the FIFO, in the cycle before the strobe, so leads of 8 to 4 cover a few cycles on
+// either side. Earlier nibbles must give the earlier outcome, and each sweep must show both.
+task automatic strobe_edge_sweep();
+  int leads [5];
+  bit counted [5];
+  bit realigned_running [5];
+  bit realigned_stopped [5];
+
+  leads = '{8, 7, 6, 5, 4};
+  load_registers(ZERO);
+  push_coded(0, FRAME_START);
+  wait_host_drained(20000, "first frame-start block");
+  foreach (leads[index]) begin
+    frame_start_before_strobe(leads[index], 1'b1, realigned_running[index]);
+    last_nibble_before_strobe(leads[index], counted[index]);
+    frame_start_before_strobe(leads[index], 1'b0, realigned_stopped[index]);
+  end
+
+  foreach (leads[index]) begin
+    if (!realigned_stopped[index])
+      fail($sformatf("frame-start block %0d cycles before a strobe in standby: not realigned", leads[index]));
+    if (index > 0 && counted[index] && !counted[index - 1])
+      fail($sformatf("last nibble of frame 0: counted at a lead of %0d but not at %0d", leads[index],
+                     leads[index - 1]));
+    if (index > 0 && realigned_running[index] && !realigned_running[index - 1])
+      fail($sformatf("frame-start block with RUN set: realigned at a lead of %0d but not at %0d", leads[index],
+                     leads[index - 1]));
+  end
+  if (!counted[0] || counted[$size(leads) - 1])
+    fail("last nibble of frame 0: the sweep does not cross the strobe");
+  if (!realigned_running[0] || realigned_running[$size(leads) - 1])
+    fail("frame-start block with RUN set: the sweep does not cross the strobe");
+  expect_sticky(6'd0, "end of the strobe edge sweep");
 endtask
 
 // timer: phase taken only when armed and stopped, checks at the 180,000-cycle step, then the pps window
