@@ -355,9 +355,10 @@ The following survivors remain misses:
   again before the read pointer reaches it. The cleared contents never reach
   `entry_q` or any output. The copy passes `reset_host`, `reset_soft` and
   `reset_both`, which reset the die with nibbles in flight or a full FIFO and
-  check that no stale entry aligns the frame. The run on the present RTL and
-  runs proved the mutant equivalent, while an earlier run of the check had
-  left it undecided and counted it as a survivor, at 26 of 30.
+  check that no stale entry aligns the frame. The run on the RTL of commit
+  18f99f8 proved the mutant equivalent, while an earlier run and the run on
+  the present RTL and runs left it undecided and counted it as a survivor,
+  the latter at 26 of 30.
 * `rtl/clock_gate.sv:8`, the test enable of the transform branch gate stuck
   at 0. With `scan_en` low the mutant is the RTL. The modes of the
   specification raise `scan_en` only in shift, with `test_mode` at 1, where
@@ -402,7 +403,7 @@ The following survivors remain misses:
   bank port check catches it in `bist`, since the extra reads take the row
   that port B writes.
 
-.. list-table:: Mutant check, fourth pass, this run, the sixth pass and the present runs
+.. list-table:: Mutant check, fourth pass, this run, the sixth pass and later runs
    :header-rows: 1
 
    * - Run
@@ -421,10 +422,14 @@ The following survivors remain misses:
      - 27 of 30 (3 more proved equivalent)
      - 18 of 20
      - `clock_gate.sv:8`, `mapper.sv:93`, `xform_engine.sv:469`; `envelope.sv:348`, `mbist_collar.sv:53`
-   * - present RTL and runs
+   * - RTL of commit 18f99f8 and its twelve runs
      - 27 of 30 (3 more proved equivalent, `host_fifo.sv:70` among them)
      - 18 of 20
      - `clock_gate.sv:8`, `mapper.sv:93`, `xform_engine.sv:469`; `envelope.sv:348`, `mbist_collar.sv:53`
+   * - present RTL and runs (commit 8d8d796, `make ci` in a clean clone)
+     - 26 of 30 (2 more proved equivalent)
+     - 18 of 20
+     - `host_fifo.sv:70`, `clock_gate.sv:8`, `mapper.sv:93`, `xform_engine.sv:469`; `envelope.sv:348`, `mbist_collar.sv:53`
 
 The run was `signoff run signoff/carillon_exc.toml --only lock,design,bench,mutants`
 at three jobs, which took 13 minutes. Lock, design and bench passed. The
@@ -437,23 +442,24 @@ list of pending items still holds a row for the first bar:
     control pass 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
     pending/all fail nothing fails under the pending row carillon_exc:mutants:all: remove the row
 
-The run on the present RTL and runs was `signoff run signoff/carillon_exc.toml
---only design,bench,coverage,mutants` at four jobs, which took 22 minutes on a
-machine shared with a flow run. Design, bench, coverage and mutants passed:
+The run on the present RTL and runs was the `signoff-design` step of `make
+ci` (`signoff run signoff/carillon_exc.toml --only
+lock,design,bench,coverage,mutants` at 12 jobs) in a clean clone of commit
+8d8d796, beside a flow run. Lock, design, bench, coverage and mutants passed,
+the mutants in 19 minutes:
 
 ::
 
-    all 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+    all 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
     control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
-Its twelve runs took 26.8 s together, `timer` the longest at 8.2 s, and
-coverage gave the same 2,439 of 2,453 lines and 1,154 of 1,163 branches as
-below.
+Its twelve runs took 52 s together, and coverage gave 99.4% of lines (2,445
+of 2,459) and 99.2% of branches (1,158 of 1,167).
 
 A separate coverage run gave 99.4% of lines (2,377 of 2,391) and 99.2% of
-branches (1,117 of 1,126). With the present twelve runs, on the RTL with the region
-release stages, the coverage check gives 99.4% of lines (2,439 of 2,453) and
-99.2% of branches (1,154 of 1,163).
+branches (1,117 of 1,126). With the twelve runs of commit 18f99f8, on the RTL
+with the region release stages, the coverage check gave 99.4% of lines (2,439
+of 2,453) and 99.2% of branches (1,154 of 1,163).
 
 Limits of the bench
 -------------------
@@ -465,7 +471,7 @@ them:
 * what the output presents in slot 0 of the first symbol of a stream, before sample 0
 * what happens to a loop that is still running at the next strobe, beyond `COMPOSITE_LATE` and the host sent alone
 * what `spi_miso` carries during the data of a write frame
-* whether writing 0 to `PPS_SYNC` disarms the timer, and what a write of `RUN` applied in the strobe cycle does (the bench avoids both)
+* what a write of `RUN` applied in the strobe cycle does (the bench avoids it)
 
 Where the specification can be read two ways, the bench takes one reading and
 checks it:
@@ -481,6 +487,8 @@ The following are not covered:
 * a late block written where it belongs when it arrives, which shows only 256 symbols later
 * the contents used by a loop that starts with an incomplete audio slot
 * `RUN` written while BIST runs
+* that writing 0 to `PPS_SYNC` leaves the timer armed
+* `BIST_DONE` 5,154 cycles after `BIST_START` is applied, since the bench knows the cycle of application only to within 3 to 6 cycles
 * SRAM contents kept through `rst_n`
 * the input and output delays of the ports, since the RTL is simulated without delay
 * scan shift and capture, which the scan shift simulation covers, and anything in test mode that needs a second SPI frame after one `rst_n`
