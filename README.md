@@ -64,10 +64,12 @@ misses any other item fails sign-off outright.
 RTL freeze is declared here, on the RTL of commit 18f99f8, which every run since
 runs/second_route.rst was synthesized from. Later RTL changes
 need a reason from a report, a review or a failing test, named in the commit.
-Four such changes are on record, each commit naming its reason: the frame read
+Five such changes are on record, each commit naming its reason: the frame read
 gate and read-data load enables (standby power), the region reset stages
-(recovery), the pps check window (review case P5) and the second clip of
-positions 0 to 55 (review case P6). At freeze the cells and
+(recovery), the pps check window (review case P5), the second clip of
+positions 0 to 55 (review case P6), and the start decision's frame ready in
+920aac0 (a frame completed or realigned in the cycle before a loop-starting
+strobe split the strobe). At freeze the cells and
 macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
@@ -134,7 +136,7 @@ NumPy, `unshare` and `setarch` from util-linux, and the IHP SG13G2 PDK
 | `make project-checks` | layout checks (utilization, spares, decap share, TopMetal2 spacing, net names, clock-pin slew, routing layers), gate-level scan shift, BIST and standby power on the final netlist, the four-state simulation, the fill script's bad-input test, and the stricter antenna deck on the final GDS (`make antenna-strict`, about 30 minutes) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and tables from the final database and the sign-off run, with the check of the LEF and the timing models (doc/handoff.rst), in build/flow/handoff; `make handoff-test` feeds each script a broken input |
 | `make analyses` | the peak workload's activity, the IR drop at 1.25 times its power, and the standby share (doc/analyses.rst); `make analyses-test` feeds each script a broken input |
-| `make eco-metal` | the metal-only ECO stage on spare cells, run on a copy of the final database in build/eco_metal with the example change of doc/eco.rst; `make eco-metal-signoff` judges its GDS in its own out folder, and `make eco-metal-test` feeds the stage a moved cell and a changed untouched wire |
+| `make eco-metal` | the metal-only ECO stage on spare cells, run on a copy of the final database in build/eco_metal with the example change of doc/eco.rst; `make eco-metal-signoff` judges its GDS in its own out folder, and `make eco-metal-test` feeds the stage a moved cell and a changed untouched wire. It is outside `make signoff` and `make ci`, and its example was last run on release 1.0's database from a checkout at commit 6032325 |
 | `make layout-checks-test`, `make gate-scan-bad`, `make gate-bist-bad`, `make gate-standby-bad`, `make antenna-strict-test` | each project check on a broken input, which it must reject |
 | `make model-check` | the reference model's self-checks |
 | `make help` | every target |
