@@ -587,3 +587,12 @@ folder.
      - 0 router violations after routing and after rounds 1 and 2
      - 869,658 after round 2 (flow)
      - Nineteenth route
+   * - twentieth pass, the first layout of the RTL of 920aac0: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 920aac0, 8 threads; sign-off, project checks and hand-off run again on its databases from a clone of 5909cf3
+     - sign-off run and the project's checks; SIGNOFF OPEN, on the routing `tool:` row alone
+     - +0.138 (sign-off, every mode and corner met); -1.636 at global route (flow)
+     - 0 (sign-off)
+     - +0.020 (sign-off, shift, slow)
+     - 0
+     - 0 router, 0 DRC markers
+     - 846,135 (sign-off)
+     - Twentieth route

@@ -29,7 +29,12 @@ byte in three clones: the first at /tmp/s1/main, the second at
 /tmp/s3/main, a path of the same length, and the third at
 /tmp/s2/longer/path/here/main. The difference in synthesis is therefore
 likely to lie with the machine or its tool build, not with the path; the
-earlier machine was not available to show it. The OpenROAD stages
+earlier machine was not available to show it. (Correction, found in the
+twentieth pass: the two figures are different counts. 32,777 is the
+flow's count of standard cells, and 32,817 is sign-off's size figure, which counts 40 cells more (as many as the signal pads; what it counts was not read). Commit 16ed7ea, synthesized on the present
+machine, gave 32,777 in the first and 32,817 in `signoff run --only size`,
+so synthesis showed no difference; what made the tree stage and global
+route differ was not found.) The OpenROAD stages
 of the three clones wrote the same databases through placement, and the
 tree stage of the third wrote another database (its log first differs at
 the legalisation after the macro clock step), while the first two wrote the
