@@ -10,10 +10,12 @@ in current, sign-off holds the drop at the workload's own power to 1.6%. In
 standby the standard cells must draw less than 15% of their power at full load
 (Carillon-EXC specification, section Run and standby).
 
-The figures below come from the eighteenth pass (run record Eighteenth
-route, commit 16ed7ea), from its sign-off run and from `make gate-standby`
-on its final netlist, as `make signoff` ran them. The sixth pass, release
-1.0, is named where it is compared.
+The figures below come from the twentieth pass (run record Twentieth
+route, the layout of commit 920aac0), from its sign-off run and from `make
+gate-standby` on its final netlist, as `make signoff` ran them on that
+pass's databases from a checkout at commit 5909cf3. The sixth pass, release
+1.0, and the eighteenth pass, the last layout of the RTL before 920aac0, are
+named where they are compared.
 
 Peak workload
 -------------
@@ -122,7 +124,8 @@ source that sign-off read differs from the checkout.
      - 1,209
      - 1,226
 
-All three conditions hold at once in the window. Note that the frame buffer
+All three conditions hold at once in the window. Both tables are the same
+as the eighteenth pass's, cycle for cycle. Note that the frame buffer
 macros `u_frame_0` to `u_frame_3` are enabled in only 4 of its 380,796 cycles,
 for the host's writes and two reads each, so the window meets "every macro
 active" without loading those four.
@@ -133,7 +136,7 @@ Static IR drop
 Sign-off solves each core rail statically with the kit's layer resistances,
 the typical-corner power of every cell and macro in the peak window, and the
 pad connections as ideal sources. The pads' own current is left out, so the
-solved power is the 72.901 mW total less 14.444 mW of pads. `ir_drop.py` takes
+solved power is the 71.752 mW total less 14.421 mW of pads. `ir_drop.py` takes
 the power and the worst drop of each rail from the solver's log, checks the
 drop against the lowest (or, on `VSS`, highest) node voltage in the rail's
 voltage file, and scales the drop by 1.25. It fails when a rail of sign-off's
@@ -150,24 +153,25 @@ when the solved power does not match the power check.
      - 1.25 x power (mW)
      - Drop (mV)
      - Drop (%)
-   * - VDD
-     - 58.4
-     - 3.562
-     - 0.297
-     - 73.0
-     - 4.453
-     - 0.371
+      * - VDD
+     - 57.3
+     - 3.266
+     - 0.272
+     - 71.6
+     - 4.082
+     - 0.340
    * - VSS
-     - 58.4
-     - 3.595
-     - 0.300
-     - 73.0
-     - 4.494
-     - 0.374
+     - 57.3
+     - 3.231
+     - 0.269
+     - 71.6
+     - 4.039
+     - 0.337
 
-Both rails are well inside the limit. The worst nodes lie near (1287, 1153) um
-on `VDD` and (963, 1119) um on `VSS`, by clock buffers of the tree (sign-off's
-IR check).
+Both rails are well inside the limit (0.297% and 0.300% at the workload's
+power in the eighteenth pass). The worst nodes lie near (1924, 1221) um on
+`VDD`, by the clock-balance buffer `clock_balance_3229940`, and (992, 1119) um
+on `VSS`, by the hold buffer `hold8800` (sign-off's IR check).
 
 Standby power
 -------------
@@ -189,37 +193,38 @@ add up to the total, or when the share reaches 15%.
    * - Group
      - Full load
      - Standby
-   * - Sequential
-     - 14.351
-     - 0.911
+      * - Sequential
+     - 14.297
+     - 0.905
    * - Combinational
-     - 6.358
-     - 0.256
+     - 6.357
+     - 0.260
    * - Clock
-     - 24.088
-     - 3.710
+     - 23.022
+     - 3.498
    * - Standard cells
-     - 44.797
-     - 4.878
+     - 43.676
+     - 4.662
    * - Share of full load (standard cells)
      - 100 %
-     - 10.89 %
+     - 10.67 %
    * - Macro (not counted)
      - 14.168
      - 0.403
    * - Pad (not counted)
-     - 14.445
-     - 0.027
+     - 14.422
+     - 0.024
    * - Window (ns)
      - 3,703,745 to 6,978,590
      - 492,857 to 687,475
-   * - Pins with activity
-     - 153,123
-     - 153,123
+      * - Pins with activity
+     - 151,372
+     - 151,372
 
-The eighteenth pass meets the standby requirement: standby draws 10.89% of
-full load (10.26% in the sixth pass). The clock group is 3.710 mW of the
-standby figure (3.180 mW in the sixth pass); in the fourth pass it was
+The twentieth pass meets the standby requirement: standby draws 10.67% of
+full load (10.89% in the eighteenth pass, 10.26% in the sixth). The clock
+group is 3.498 mW of the standby figure (3.710 mW in the eighteenth pass,
+3.180 mW in the sixth); in the fourth pass it was
 8.022 mW of 11.179 mW (25.25%), and in the fifth 5.62 mW of 7.50 mW (17.6%,
 on a renamed copy of its netlist). The frame read gate and read-data
 load enables (fifth pass) and the spare flops behind the transform branch gate
@@ -285,8 +290,8 @@ Make targets
      - the SAIF window differs from the standby window
 
 Each test passes only when its script fails with the expected error. All nine
-did on the fourth pass's outputs, on the sixth pass's and on the eighteenth
-pass's. Four checks
+did on the fourth pass's outputs, on the sixth pass's, on the eighteenth
+pass's and on the twentieth pass's. Four checks
 were never seen to fail: the comparison of the checkout's sources with
 sign-off's inputs, the agreement between a rail's log and its voltage file,
 the share of annotated pins, and the sum of the power groups. The pass branch
@@ -302,10 +307,10 @@ Limits of the analyses
   without the pads' current. No dynamic drop was analysed, and the 1.25 scale
   assumes that the grid is linear, which a resistive solve is.
 * The two power runs differ slightly. Sign-off's standard cells add up to
-  44.244 mW in the peak window (its per-instance report, pads and macros
-  left out), and `make gate-standby` gives 44.797 mW from its own simulation
-  of the same window.
+  43.120 mW in the peak window (its clock, sequential and combinational
+  groups, pads and macros left out), and `make gate-standby` gives 43.676 mW
+  from its own simulation of the same window.
 * The standby window covers 22,630 cycles with 4 SPI frames. A standby with
   more SPI traffic was not simulated.
 * `make gate-standby` and the sign-off run were not repeated for this
-  document. Their outputs were read as the eighteenth pass left them.
+  document. Their outputs were read as the twentieth pass left them.

@@ -11,9 +11,11 @@ of 56 pads.
 
 These notes give what chip integration and test need. The behaviour behind the
 pins is specified in the Carillon-EXC interface specification and the
-Carillon-EXC specification. Figures marked as eighteenth pass come from the
-database built by the eighteenth pass (run record Eighteenth route, commit
-16ed7ea), and from its sign-off run; `make handoff` regenerates them in the
+Carillon-EXC specification. Figures marked as twentieth pass come from the
+database that the twentieth pass built from the RTL of commit 920aac0 (run
+record Twentieth route), and from its sign-off run, project checks and views,
+which were run from commit 5909cf3. That commit differs from 920aac0 only in
+documents and the testbench. `make handoff` regenerates the figures in the
 views. Release 1.0 (run record Sixth route, commit 91d6e49) is the last
 database named a release; the metal-only ECO document still describes it.
 
@@ -194,7 +196,7 @@ the clock of the flop in front of it is low). No chain ends on the first stage
 of a synchronizer. Each lockup latch stands beside the flop that it feeds.
 The 136 flops of the spare-cell groups are on no chain.
 
-.. list-table:: Scan chains (eighteenth pass)
+.. list-table:: Scan chains (twentieth pass)
    :header-rows: 1
 
    * - Chain
@@ -251,7 +253,7 @@ no at-speed capture.
 
 No stuck-at pattern set is delivered, since no ATPG tool was available to the
 project. The chains were shifted in a gate-level simulation of the final
-netlist (`make gate-scan`, eighteenth pass), which returned every chain's bits
+netlist (`make gate-scan`, twentieth pass), which returned every chain's bits
 after its length in cycles. The scan description of the views lists every
 chain element in order and every lockup latch, traced in the database from
 each `scan_in` pad to its `scan_out` pad.
@@ -290,18 +292,18 @@ wait in the FIFO. A soft reset aborts a run and clears `BIST_DONE` and
 
 The march takes 5,120 cycles of operations. From the `BIST_START` write to the
 `STATUS` read that returned `BIST_DONE`, the gate-level run of `make
-gate-bist` on the eighteenth pass's final netlist counted 5,755 cycles of `clk`
+gate-bist` on the twentieth pass's final netlist counted 5,755 cycles of `clk`
 (49.5 us at 116.28 MHz), with `STATUS` 0x00004000, `BIST_RESULT` 0 and every
 macro passing. The testbench reads `STATUS` over SPI in frames of about 2.4 us, so
 the count is an upper bound within one frame and its gap. The RTL testbench's `bist` run
-of the eighteenth pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
+of the twentieth pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
 
 Views
 -----
 
 `make handoff` writes the views of the database in `$(FLOW)` to
-`$(FLOW)/handoff`, or to `HANDOFF_OUT` when it is given, in under half a
-minute.
+`$(FLOW)/handoff`, or to `HANDOFF_OUT` when it is given. It took about two
+and a half minutes in the twentieth pass, most of it in the timing models.
 The database folder is only read. Every table names the database, its sha256
 and the commit of the checkout that made it, and `manifest.csv` lists every
 view with its size and sha256, since the layout views are too large to commit.
@@ -314,7 +316,7 @@ view with its size and sha256, since the layout views are too large to commit.
    * - `views/carillon_exc.gds`, `.def`, `.v`
      - final layout, DEF and netlist as the flow wrote them, with the physical-only cells
    * - `views/carillon_exc_logical.gds`, `.def`, `.v`
-     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 48,088 of the 164,451 instances in the eighteenth pass (the kit has no tap cell), with the pads and bond pads kept
+     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 47,335 of the 164,083 instances in the twentieth pass (the kit has no tap cell), with the pads and bond pads kept
    * - `views/carillon_exc.lef`
      - abstract of the die: its outline, one pin for each port on its bond pad (TopMetal2) with direction and use, and every layer that the die uses obstructed over the whole die
    * - `views/carillon_exc_CORNER.lib`
@@ -392,7 +394,7 @@ and passes only when every script fails with its message.
 Sign-off state
 --------------
 
-The design is not signed off. The sign-off run of the eighteenth pass ended
+The design is not signed off. The sign-off run of the twentieth pass ended
 with::
 
     SIGNOFF OPEN carillon_exc (not signed off): 28 passed; open: routing;
@@ -403,15 +405,16 @@ below: lock, design, size, structure, equivalence with the synthesized
 netlist and with the RTL, placement, clock-domain crossings, the RTL
 testbench and its coverage, mutants, gate-level simulation, parasitics,
 corners, LVS, DRC, the power grid, macros, antenna, slack, clocks,
-electrical, constraints, exceptions, power (72.90 mW in func at typical on
-the workload), IR drop (0.297% on VDD and 0.300% on VSS against 1.6%) and
+electrical, constraints, exceptions, power (71.75 mW in func at typical on
+the workload), IR drop (0.272% on VDD and 0.269% on VSS against 1.6%) and
 the goals. The record check is not applicable in a record run. The kit's
 extra DRC rules were not run, since sign-off leaves them out above 10,000
-cells. The project's checks on the same build passed: standby power (10.89%
+cells. The project's checks on the same build passed: standby power (10.67%
 of full load), scan shift and BIST on the final netlist, the four-state run,
-the layout checks and the stricter antenna deck (no marker).
+the layout checks and the stricter antenna deck (10 markers, worst ratio
+201.2, none above 1.1 times its rule).
 
-.. list-table:: Timing at sign-off (eighteenth pass), worst slack in ns, output ports included
+.. list-table:: Timing at sign-off (twentieth pass), worst slack in ns, output ports included
    :header-rows: 1
 
    * - Check
@@ -419,33 +422,38 @@ the layout checks and the stricter antenna deck (no marker).
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - setup, func and bist
-     - 0.000
-     - 1.460
-     - 1.985
+     - 0.138
+     - 1.515
+     - 2.012
+   * - output setup, func and bist
+     - 0.691
+     - 0.752
+     - 0.835
    * - hold, func and bist
-     - 0.113
-     - 0.103
-     - 0.073
+     - 0.122
+     - 0.107
+     - 0.088
    * - setup, shift
-     - 14.278
-     - 16.427
-     - 17.480
+     - 15.575
+     - 17.068
+     - 17.712
    * - hold, shift
-     - 0.073
-     - 0.102
-     - 0.073
+     - 0.020
+     - 0.107
+     - 0.088
    * - recovery, func and bist
-     - 0.711
-     - 3.757
-     - 5.487
+     - 0.618
+     - 3.700
+     - 5.387
 
-The slow setup figure of 0.000 ns is the lockup latch `scan_lockup_3_15`,
-whose data arrives after it opens: it borrows 0.133 ns of the 3.124 ns it
-may, so its slack reads 0, and the paths that it launches carry the borrowed
-time. The worst path into a register or a clock gate has +0.167 ns.
-`tables/timing.rst` of the views gives every check in every mode and corner.
+The slow setup figure of 0.138 ns is frame 2's read data, from the macro's
+`A_DOUT[4]` into `read_data[4]`. No lockup latch borrows time in the
+sign-off timing reports. The worst hold is the shift figure at slow, from the
+`host_data[3]` port into `u_host_rx.data_q[3]`. It is met, but it is the
+thinnest margin of the pass. `tables/timing.rst` of the views gives every
+check in every mode and corner.
 
-.. list-table:: Pending rows (eighteenth pass)
+.. list-table:: Pending rows (twentieth pass)
    :header-rows: 1
 
    * - Row
@@ -472,25 +480,35 @@ The following weaknesses are known and are not covered by a sign-off check:
   unchecked.
 * Sign-off's antenna check does not see a net whose only diode is joined
   above the layer being summed. The stricter antenna deck (`make
-  antenna-strict`) found no marker in the eighteenth pass, 15 in the
-  seventeenth and 18 in the sixteenth, none above 1.1 times its rule.
+  antenna-strict`) found 10 markers in the twentieth pass (worst ratio 201.2),
+  none in the eighteenth, 15 in the seventeenth and 18 in the sixteenth, none
+  above 1.1 times its rule.
 * The clock tree is balanced to its latest group rather than designed to an
-  insertion target: the mean insertion is 6.74 ns at slow, 4.18 ns at typical
-  and 2.76 ns at fast (`final_clock_*.rpt` of the eighteenth pass), and the
-  spread of register arrivals is 5.55 ns at slow between the 1st and 99th
-  percentile. The macros' clock pins come 0.35 to 0.91 ns before their
+  insertion target: the mean insertion is 6.011 ns at slow, 3.721 ns at
+  typical and 2.445 ns at fast (`final_clock_*.rpt` of the twentieth pass),
+  and the spread of register arrivals is 4.69 ns at slow between the 1st and
+  99th percentile. The macros' clock pins come 0.41 to 0.86 ns before their
   registers at slow, against the plan's 0.3 to 0.5 ns.
-* The frame 0 read-data load gate `_50455_` stands in the channel between the
-  north frame macros, on a tree net that one `sg13g2_buf_8` drives to seven
-  clock gates over about 660 by 350 um; its `CLK` pin sees 691 ps of slew at
-  typical. Sign-off's clock-pin slew counts only the registers' and macros'
-  clock pins (108.7 ps).
+* The frame 0 read-data load gate `_50184_` (`sg13g2_slgcp_1`) stands at
+  (886, 2,066) um, in the channel between the frame 2 and frame 0 macros, and
+  gates the 64 `read_data` registers of frame 0. Its tree net
+  `clknet_2_1_1_clock_gates_2_7233` is driven by one `sg13g2_buf_8` at
+  (919, 1,302) um to seven clock gates over about 280 by 1,460 um, and the
+  gate is the farthest of them, 764 um north of the driver (traced in the
+  twentieth pass's final database). Its `CLK` pin sees 889 ps of slew at
+  typical, 1,119 ps at slow and 723 ps at fast, the worst of the flow's clock
+  report, which finds 41 pins over 150 ps at typical among 6,130 that include
+  the clock gates' own pins. Sign-off's clock-pin slew counts only the
+  registers' and macros' clock pins (104.0 ps over 5,966 pins).
 * A stage of the flow repeats exactly only at the same thread count and with
   the same tools. `flow/openroad.sh` takes the checkout path and the shell
   environment out of every OpenROAD stage, and synthesis gave the same netlist
   in three clones, but a run on another machine or tool build is not known to
-  repeat: the eighteenth pass's synthesis gave 32,817 cells and the same
-  commit gives 32,777 on the present machine.
+  repeat. Synthesis of the eighteenth pass's commit 16ed7ea on the present
+  machine gave the same size as that pass, 32,817 cells in sign-off's size
+  check (`signoff run --only size`), which counts 40 cells more than the flow (as many as the signal pads), and
+  32,777 standard cells in the flow's own count. The twentieth pass's
+  synthesis gave 32,682 and 32,642.
 * The timing models' input slacks are checked against sign-off within
   400 ps only, since the model carries no derate on its setup and hold
   values, and the ports bounded by `set_max_delay -ignore_clock_latency`
@@ -499,5 +517,5 @@ The following weaknesses are known and are not covered by a sign-off check:
   needs a flop on the ungated clock moves its `CLK` pin in the metal ECO.
 * The hand-off bad-input test missed one case in release 1.0's run, on a
   chain length written into the test (`handoff-test-scan-cut`); the test now
-  matches any count, and it caught 16 of 16 broken inputs in the eighteenth
+  matches any count, and it caught 22 of 22 broken inputs in the twentieth
   pass.

@@ -19,18 +19,21 @@ one `make signoff` from a clean checkout builds everything and runs the full
 sign-off in all three modes and corners, the project's own checks, the
 hand-off views and the analyses.
 
-The latest pass is the eighteenth (runs/eighteenth_route.rst): `make
-signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 16ed7ea with an
-empty build folder, at the Makefile's 8 threads, with no restart and no
-pull. Its sign-off run ended SIGNOFF OPEN with 28 checks passed and one open:
-routing, on its `tool:` row alone (the check counts the bond pads' own
-TopMetal2 pins on the 40 port nets as routing above Metal5). Setup, hold,
-recovery, removal, pulse width, the port skews, clock-pin slew, electrical,
-LVS, DRC, antenna, IR drop, power, the gate-level checks, equivalence and
-the mutants passed, and so did every project check. It wrote
-runs/signoff.csv and the layout picture above. The seventeenth pass
-(runs/seventeenth_route.rst), the same flow without `setarch` in a fresh
-clone of 29fc308, ran beside it and ended the same way.
+The latest pass is the twentieth (runs/twentieth_route.rst), the first
+layout of the RTL of commit 920aac0: `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of that commit with an empty build folder, at the Makefile's 8
+threads. The flow ran to the filled GDS. Its first sign-off run was stopped
+before it ended, so the sign-off run, the project checks, the hand-off views
+and the analyses were run again on the pass's own databases from a fresh
+clone of commit 5909cf3, which changes only documents and the bench. That
+sign-off run ended SIGNOFF OPEN with 28 checks passed and one open: routing,
+on its `tool:` row alone (the check counts the bond pads' own TopMetal2 pins
+on the 40 port nets as routing above Metal5). Setup, hold, recovery, removal,
+pulse width, the port skews, clock-pin slew, electrical, LVS, DRC, antenna,
+IR drop, power, the gate-level checks, equivalence and the mutants passed,
+and so did every project check. It wrote runs/signoff.csv and the layout
+picture above. The eighteenth pass (runs/eighteenth_route.rst, commit
+16ed7ea), the last layout of the RTL before 920aac0, ended the same way.
 
 Commit 16ed7ea runs every OpenROAD stage with address randomization off
 (`setarch -R`), since two runs of the tree stage on the same placed
@@ -42,21 +45,22 @@ The nineteenth pass (runs/nineteenth_route.rst), started as the release
 run of release 1.1 from commit 0f482fa, was stopped after its second repair
 round, because its rounds took about an hour each on this machine; it gave
 no verdict. Its commit adds the LEF and Liberty views and their check to
-`make handoff`, which have run only on a routed test database, and the pass
-wrote the same databases as a clone at another path through its first
-repair round.
+`make handoff`, which the twentieth pass ran on its final database.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed. The
-hand-off notes and the analyses describe the eighteenth pass's database;
-the metal-only ECO document still describes release 1.0's. Since 91d6e49 the
-flow has changed only in the clock tree (flow/cts.tcl,
+hand-off notes and the analyses describe the twentieth pass's database;
+the metal-only ECO document still describes release 1.0's, and its stage
+(`make eco-metal`) was last run on that database from a checkout at
+commit 6032325. Since 91d6e49
+the flow has changed only in the clock tree (flow/cts.tcl,
 flow/clock_balance.tcl), in the repair rounds (flow/eco.tcl,
 flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in
 `read_corner_spef` and the stage paths (flow/common.tcl), in the way
 OpenROAD is started (flow/openroad.sh), and in the bench's clock generator
 (tb/carillon_exc_tb.sv, 6a8aeb7, the same clocks from two initial blocks in
-place of a fork); no RTL or constraint file changed.
+place of a fork). The RTL changed in 920aac0 (the start decision's frame
+ready), and no constraint file changed.
 
 The routing `tool:` row of `signoff/pending` is its only row. A pass that
 misses any other item fails sign-off outright.
@@ -74,28 +78,28 @@ macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
 
-Figures below come from the eighteenth pass (runs/eighteenth_route.rst,
-commit 16ed7ea) unless the column names another run, at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless named.
+Figures below come from the twentieth pass (runs/twentieth_route.rst,
+layout of commit 920aac0) unless the column names another run, at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | eighteenth pass, sign-off: met in every mode and corner; 0.000 ns in func and bist on a lockup latch that borrows 0.133 ns of its 3.124 ns, +0.167 ns into a register or clock gate; +1.460 ns at typical, +1.985 ns at fast; output setup +0.753 ns; recovery +0.711 ns. Seventeenth pass +0.006 ns | runs/eighteenth_route.rst |
-| hold, every corner and mode | >= 0 with 50 ps uncertainty | eighteenth pass, sign-off: met in every mode and corner, worst +0.073 ns (func and shift at fast, shift at slow) | runs/eighteenth_route.rst |
-| clock-pin slew | at most 150 ps at typical | eighteenth pass, sign-off: 108.7 ps, 0 of 5,966 clock pins over; the flow's clock report, which counts 6,130 pins with the clock gates', finds 56 over 150 ps at typical (worst 691 ps at the frame 0 load gate `_50455_`, on a long tree net) | runs/eighteenth_route.rst |
-| port skew | within the port budgets | eighteenth pass, sign-off: met; shift 0.854 ns at slow against 1.2 (the SPI acknowledge synchronizer), 0.540 ns at typical, 0.509 ns at fast; func 0.155 ns against 0.5. Sixteenth pass: 1.329 ns in shift at slow, failed | runs/eighteenth_route.rst |
-| clock insertion | reported per corner | eighteenth pass: mean 6.737 ns slow, 4.183 ns typical, 2.762 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt |
-| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | eighteenth pass, final, slow: 0.35 to 0.91 ns (banks 0.35 to 0.61, frames 0.46 to 0.75, symbol buffers 0.88 and 0.91), partly outside the plan | build/flow/reports/final_clock_slow.rpt |
-| utilization | 52% at RTL freeze | 60.7% final | `make layout-checks` |
+| setup, slow corner | WNS >= 0 on the routed layout | twentieth pass, sign-off: met in every mode and corner; +0.138 ns in func and bist (frame 2's read data); +1.515 ns at typical, +2.012 ns at fast; output setup +0.691 ns; recovery +0.618 ns. Eighteenth pass 0.000 ns at a borrowing lockup latch | runs/twentieth_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | twentieth pass, sign-off: met in every mode and corner, worst +0.020 ns (shift at slow, `host_data[3]` into the host port's first register); func +0.088 ns at fast. Eighteenth pass +0.073 ns | runs/twentieth_route.rst |
+| clock-pin slew | at most 150 ps at typical | twentieth pass, sign-off: 104.0 ps, 0 of 5,966 clock pins over; the flow's clock report, which counts 6,130 pins with the clock gates', finds 41 over 150 ps at typical (worst 889 ps at the clock gate `_50184_`) | runs/twentieth_route.rst |
+| port skew | within the port budgets | twentieth pass, sign-off: met; shift 0.767 ns at slow against 1.2 (the SPI acknowledge synchronizer), 0.616 ns at typical, 0.607 ns at fast; func 0.267 ns against 0.5. Sixteenth pass: 1.329 ns in shift at slow, failed | runs/twentieth_route.rst |
+| clock insertion | reported per corner | twentieth pass: mean 6.011 ns slow, 3.721 ns typical, 2.445 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt |
+| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | twentieth pass, final, slow: 0.41 to 0.86 ns (banks 0.41 to 0.60, frames 0.51 to 0.74, symbol buffers 0.76 and 0.86), partly outside the plan | build/flow/reports/final_clock_slow.rpt |
+| utilization | 52% at RTL freeze | 60.3% final | `make layout-checks` |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench |
-| standard cells | about 31,000 (limit 62,000) | 32,817 at synthesis (30,380 without buffers and ties), 47,965 final | runs/eighteenth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | sign-off 0.297% VDD and 0.300% VSS; `make analyses` 0.371% and 0.374% at 1.25 times the workload's 58.4 mW | sign-off and `make analyses` |
-| standby power | standard cells at most 15% of full load | 10.89% (4.878 of 44.797 mW), pass | `make gate-standby` |
-| spare cells | a group within 150 um of every site | 128.8 um, 136 groups | `make layout-checks` |
-| decap | at least half of the filler area | 85.8% | `make layout-checks` |
-| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass, 0 router violations; the stricter antenna deck passes with no marker | sign-off, `make antenna-strict` |
-| scan shift, BIST on the final netlist | every chain and every macro | scan and BIST pass | `make gate-scan`, `make gate-bist` |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | sign-off |
+| standard cells | about 31,000 (limit 62,000) | 32,682 at synthesis in sign-off's count (32,642 in the flow's, 30,245 without buffers and ties), 47,212 final | runs/twentieth_route.rst |
+| static IR drop | at most 1.6% per rail at the workload's power | sign-off 0.272% VDD and 0.269% VSS; `make analyses` 0.340% and 0.337% at 1.25 times the workload's 57.3 mW | sign-off and `make analyses` |
+| standby power | standard cells at most 15% of full load | 10.67% (4.662 of 43.676 mW), pass | `make gate-standby` |
+| spare cells | a group within 150 um of every site | 130.1 um, 136 groups | `make layout-checks` |
+| decap | at least half of the filler area | 86.8% | `make layout-checks` |
+| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass, 0 router violations; the stricter antenna deck passes (10 markers, worst ratio 201.2, none above 1.1 times its rule) | sign-off, `make antenna-strict` |
+| scan shift, BIST on the final netlist | every chain and every macro | scan and BIST pass (BIST done after 5,755 cycles) | `make gate-scan`, `make gate-bist` |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 (2 others equivalent) and 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off |
 
 Where `signoff` cannot judge an item, a project check stands in. The routing
