@@ -384,7 +384,8 @@ in the sign-off report. The scan description is made by tracing every chain
 in the database through the scan flops' `SCD` and `SCE` pins, and it fails on
 any difference from the flow's scan report. `make handoff-test` feeds each
 script a broken input (a chain cut, two flops swapped, a stray line, a
-database without pads, without spares or without fill, a truncated GDS, a
+database without pads, without spares or without fill, a pad table with a
+blank field, a spare table with a group left out, a truncated GDS, a
 sign-off report without a slack item or a power section, a missing IR log, a
 report of another database, a missing SPEF, a changed SDC, a missing view, a
 LEF with a pin renamed or another outline, a model with one port's arcs scaled
