@@ -451,7 +451,10 @@ The slow setup figure of 0.138 ns is frame 2's read data, from the macro's
 `A_DOUT[4]` into `read_data[4]`. No lockup latch borrows time in the
 sign-off timing reports. The worst hold is the shift figure at slow, from the
 `host_data[3]` port into `u_host_rx.data_q[3]`. It is met, but it is the
-thinnest margin of the pass. `tables/timing.rst` of the views gives every
+thinnest margin of the pass: in shift the host port's registers take `clk`
+through the host clock mux's test input, behind the delay cells that the second repair round put on that input, and their clock arrives 6.159 ns after `clk`
+at slow against the port's 5.0 ns input delay, which one hold buffer of
+0.755 ns covers. `tables/timing.rst` of the views gives every
 check in every mode and corner.
 
 .. list-table:: Pending rows (twentieth pass)

@@ -231,8 +231,12 @@ The slow setup endpoint is frame 2's read data (`A_DOUT[4]` into
 `read_data[4]`), the path that led at global route, and no lockup latch
 borrows time. The worst hold is in shift at slow, +0.020 ns from the
 `host_data[3]` port into `u_host_rx.data_q[3]`, against +0.073 ns in the
-eighteenth pass. It is met, and it is the thinnest margin of the pass; the
-path was not traced further. The shift port skew is set by the SPI acknowledge synchronizer
+eighteenth pass. It is met, and it is the thinnest margin of the pass. In shift the host
+port's registers are clocked from `clk` through the host clock mux's test
+input, behind the 7 cells (3.15 ns) that round 2 put on that input, so the register's
+clock arrives 6.159 ns after `clk` at slow, against the port's 5.0 ns input
+delay and 0.151 ns of pad; one hold buffer (`hold12716`, 0.755 ns) brings
+the slack to +0.020 ns (sign-off's shift hold report at slow). The shift port skew is set by the SPI acknowledge synchronizer
 (`u_spi_slave.u_ack_sync.stage2_q`, 0.767 ns before the mean). Clock-pin
 slew was 104.0 ps at typical against 150 ps, and none of 5,966 pins was over.
 IR drop was 0.272% on VDD and 0.269% on VSS, power 71.75 mW in func at
