@@ -32,6 +32,7 @@ help:
 	@echo "ci-flow          synthesis through global placement, with the flow's own checks"
 	@echo "early            signoff run --early on the placed database"
 	@echo "floorplan-check  the placed design against the floorplan and scan targets"
+	@echo "slits-pdn        top-metal areas over 30 um wide without a slit, on the power grid stage (slits: final GDS)"
 	@echo "lock             signoff lock"
 	@echo "signoff-design   signoff run --only lock,design,bench,coverage,mutants"
 	@echo "model-check      the reference model's self-checks"
@@ -68,6 +69,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 -include scripts/handoff.mk
 -include scripts/analyses.mk
 -include scripts/eco_metal.mk
+-include scripts/slits.mk
 
 ci-flow: $(SYNTH_NETLIST) $(PLACED_ODB)
 	@test -n "$(PLACED_ODB)" || { echo "flow/physical.mk gives no PLACED_ODB"; exit 1; }
@@ -97,7 +99,7 @@ unit:
 
 # every step runs, even after a failure, so that one run of CI reports them all; the steps
 # after ci-flow take the placed database as it is and never build it again
-CI_STEPS := lock model-check four-state unit signoff-design ci-flow early floorplan-check
+CI_STEPS := lock model-check four-state unit signoff-design ci-flow early floorplan-check slits-pdn
 
 ci:
 	@passed=0; failed=0; \

@@ -252,6 +252,8 @@ set topmetal1_pitch 90.0
 set topmetal2_width 20.0
 set topmetal2_pitch 90.0
 set wide_line_spacing 5.0
+# widest top-metal line that needs no slit (Slt.c.TM1, Slt.c.TM2)
+set slit_free_width 30.0
 
 # placement
 set place_density 0.45

@@ -167,13 +167,17 @@ proc pad_strap {pad net edge} {
 
   # the widest stretch of the pad clear of the other net on the strap layer
   set taken {}
+  set own {}
   foreach shape [shapes_on $layer] {
     lassign $shape name type x0 y0 x1 y1
-    if {$name eq $net} continue
     set along [expr {$vertical_edge ? [list $x0 $x1] : [list $y0 $y1]}]
     set side [expr {$vertical_edge ? [list $y0 $y1] : [list $x0 $x1]}]
     if {[lindex $along 1] <= $low || [lindex $along 0] >= $high} continue
-    lappend taken [list [expr {[lindex $side 0] - $::wide_line_spacing}] [expr {[lindex $side 1] + $::wide_line_spacing}]]
+    if {$name eq $net} {
+      lappend own $side
+    } else {
+      lappend taken [list [expr {[lindex $side 0] - $::wide_line_spacing}] [expr {[lindex $side 1] + $::wide_line_spacing}]]
+    }
   }
   set best {}
   set start [lindex $across 0]
@@ -191,19 +195,69 @@ proc pad_strap {pad net edge} {
     error "no room for a strap on $pad"
   }
   lassign $best first last
-  set strap [expr {$vertical_edge ? [list $low $first $high $last] : [list $first $low $last $high]}]
+
+  # A top-metal area over 30 um wide needs slits, which the flow does not draw, so the stretch is
+  # split into fingers with the wide-line spacing between them. The net's own lines along the strap
+  # (pdngen's pad connection, a core stripe) join the finger they touch, so each such group is kept
+  # half a micron under the limit.
+  set gap $::wide_line_spacing
+  set limit [expr {$::slit_free_width - 0.5}]
+  set along_lines {}
+  foreach side $own {
+    lassign $side side_low side_high
+    if {$side_high - $side_low < $::slit_free_width && $side_high > $first - $gap && $side_low < $last + $gap} {
+      lappend along_lines $side
+    }
+  }
+  set along_lines [lsort -real -index 0 $along_lines]
+
+  set fingers {}
+  set from $first
+  while {$last - $from >= $gap} {
+    set to [expr {min($from + $limit, $last)}]
+    set group_low $from
+    set group_high $to
+    set next {}
+    foreach side $along_lines {
+      lassign $side side_low side_high
+      if {$side_low >= $to + $gap || $side_high <= $from - $gap} continue
+      if {$side_low <= $from} {
+        set group_low [expr {min($group_low, $side_low)}]
+        set to [expr {min($to, $group_low + $limit)}]
+      } elseif {max($group_high, $side_high) - $group_low > $limit} {
+        set next $side_low
+        set to [expr {$side_low - $gap}]
+        break
+      }
+      set group_high [expr {max($group_high, $side_high)}]
+    }
+    if {$to - $from < $gap} {
+      set from [expr {$next eq "" ? $group_high + $gap : $next}]
+      continue
+    }
+    lappend fingers [list $from $to]
+    set from [expr {$next eq "" ? max($to, $group_high) + $gap : $next}]
+  }
+  if {$fingers eq ""} {
+    error "no room for a strap finger on $pad"
+  }
 
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  odb::dbSBox_create $swire [[$block getTech] findLayer $layer] {*}[lmap value $strap {dbu $value}] STRIPE
-  if {$layer ne $ring_layer} {
-    via_array $swire [overlap $strap $line]
+  foreach finger $fingers {
+    lassign $finger from to
+    set strap [expr {$vertical_edge ? [list $low $from $high $to] : [list $from $low $to $high]}]
+    odb::dbSBox_create $swire [[$block getTech] findLayer $layer] {*}[lmap value $strap {dbu $value}] STRIPE
+    if {$layer ne $ring_layer} {
+      via_array $swire [overlap $strap $line]
+    }
+    if {$net eq "VSS" && $vertical_edge} {
+      set rail [expr {$edge eq "west" ? [list [expr {$px0 + $pin_low}] $py0 [expr {$px0 + $pin_high}] $py1]
+        : [list [expr {$px1 - $pin_high}] $py0 [expr {$px1 - $pin_low}] $py1]}]
+      via_array $swire [overlap $strap $rail]
+    }
   }
-  if {$net eq "VSS" && $vertical_edge} {
-    set rail [expr {$edge eq "west" ? [list [expr {$px0 + $pin_low}] $py0 [expr {$px0 + $pin_high}] $py1]
-      : [list [expr {$px1 - $pin_high}] $py0 [expr {$px1 - $pin_low}] $py1]}]
-    via_array $swire [overlap $strap $rail]
-  }
-  puts [format "pad strap %s: %s %.1f um wide" $pad $layer [expr {$last - $first}]]
+  puts [format "pad strap %s: %s, fingers %s um wide over %.1f um" $pad $layer \
+    [join [lmap finger $fingers {format %.2f [expr {[lindex $finger 1] - [lindex $finger 0]}]}] ", "] [expr {$last - $first}]]
 }
 
 foreach edge {west north east south} {

@@ -146,7 +146,7 @@ $(FLOW)/reports/final.png: $(FLOW)/final.odb flow/picture.py
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # The project checks of the layout run beside the sign-off run; the hand-off views and the
 # analyses read the sign-off run's outputs, so they follow it.
-LAYOUT_CHECKS := layout-checks gate-checks four-state fill-check-test antenna-strict-test antenna-strict
+LAYOUT_CHECKS := layout-checks gate-checks four-state fill-check-test antenna-strict-test antenna-strict slits-test slits
 HANDOFF_STEPS := handoff handoff-test analyses analyses-test
 PROJECT_CHECKS := $(LAYOUT_CHECKS) $(HANDOFF_STEPS)
 

@@ -147,6 +147,7 @@ to_ns = "peak_to_ns"
 name = ["u_core.u_frame_buffer.u_frame_*.u_macro/A_DOUT*", "u_core.u_symbol_buffer.u_symbol_*.u_macro/A_DOUT*"]
 reason = "the 512x64 SRAM's Liberty gives A_DOUT a maximum capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit that no load meets; the flow reads a copy with 0.064 pF"
 
-# The extra rules take over an hour on this die, and a release leaves them out at this size.
+# The extra rules hold the slit rules of the top metals (Slt.c.TM1, Slt.c.TM2), which the main
+# deck does not, so they run on this die although they take over an hour here.
 [decks]
-extra_rules = false
+extra_rules = true

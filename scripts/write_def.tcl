@@ -1,0 +1,2 @@
+read_db $::env(CHECK_ODB)
+write_def $::env(CHECK_DEF)
