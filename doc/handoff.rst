@@ -15,8 +15,10 @@ Carillon-EXC specification. Figures marked as twentieth pass come from the
 database that the twentieth pass built from the RTL of commit 920aac0 (run
 record Twentieth route), and from its sign-off run, project checks and views,
 which were run from commit 5909cf3. That commit differs from 920aac0 only in
-documents and the testbench. `make handoff` regenerates the figures in the
-views. Release 1.0 (run record Sixth route, commit 91d6e49) is the last
+documents and the testbench. The twentieth pass's GDS is not the layout that
+the present flow makes, since the supply pads' straps are now split into
+fingers (section Sign-off state), and no full pass of the present flow has
+ended. `make handoff` regenerates the figures in the views. Release 1.0 (run record Sixth route, commit 91d6e49) is the last
 database named a release; the metal-only ECO document still describes it.
 
 Pins
@@ -410,7 +412,17 @@ electrical, constraints, exceptions, power (71.75 mW in func at typical on
 the workload), IR drop (0.272% on VDD and 0.269% on VSS against 1.6%) and
 the goals. The record check is not applicable in a record run. The kit's
 extra DRC rules were not run, since sign-off leaves them out above 10,000
-cells. The project's checks on the same build passed: standby power (10.67%
+cells unless its configuration asks for them, which it now does. Those rules
+hold Slt.c.TM1 and Slt.c.TM2 (a TopMetal1 or TopMetal2 area over 30 um wide
+needs slits), and the twentieth pass's straps from the supply pads to the core
+ring break them: TopMetal1 on the north VSS pad, TopMetal2 on the north and
+south VDD pads and on the west and east VSS pads, where the straps were up to
+64 um wide. These five areas were found by `scripts/check_slits.py` on the
+power grid stage built from the same synthesis inputs with that pass's
+`flow/pdn.tcl`. The flow now splits each strap into fingers (Carillon-EXC
+specification, section Floorplan), and the same check finds no area over
+30 um on the power grid stage it builds. No GDS of the present flow has been
+through sign-off or the extra rules yet. The project's checks on the same build passed: standby power (10.67%
 of full load), scan shift and BIST on the final netlist, the four-state run,
 the layout checks and the stricter antenna deck (10 markers, worst ratio
 201.2, none above 1.1 times its rule).
@@ -469,6 +481,12 @@ check in every mode and corner.
 
 The following weaknesses are known and are not covered by a sign-off check:
 
+* The twentieth pass's GDS breaks the kit's slit rules Slt.c.TM1 and
+  Slt.c.TM2 at five supply pad straps, as given in section Sign-off state.
+  The present flow's power grid passes `make slits-pdn`, which streams the
+  pdn stage's database with the kit's cells and pads and checks every
+  TopMetal1 and TopMetal2 area, but its final GDS has not been made or
+  checked.
 * The routing check's top-layer item is a tool row. `scripts/check_routing_layers.py`,
   run on the routed DEF by `make layout-checks`, stands in for it and finds no
   signal or clock wire above Metal5.

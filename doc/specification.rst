@@ -995,7 +995,12 @@ Power enters through four VDD and four VSS pads, one of each per edge. Metal1
 follows the rows, Metal5 straps run horizontally over cells and macros,
 TopMetal1 vertically and TopMetal2 horizontally, and the core ring uses
 TopMetal1 and TopMetal2. TopMetal2 lines wider than 5 um that run side by side
-for over 50 um keep 5 um apart (TM2.bR). Signals route on Metal2 to Metal5.
+for over 50 um keep 5 um apart (TM2.bR). Each supply pad is joined to its own
+ring line by a strap across the pad, on TopMetal2, or on TopMetal1 for VSS on
+the north and south edges. A TopMetal1 or TopMetal2 area over 30 um wide needs
+slits (Slt.c.TM1, Slt.c.TM2), which the flow does not draw, so each strap is
+split into fingers 5 um apart, and no finger together with the lines of its
+net that run along it is wider than 29.5 um. Signals route on Metal2 to Metal5.
 
 Spare-cell groups (two NAND2, two NOR2, two inverters, a MUX2, a scan flop and
 tie cells) are placed region by region, with a row along each macro pin

@@ -62,6 +62,17 @@ OpenROAD is started (flow/openroad.sh), and in the bench's clock generator
 place of a fork). The RTL changed in 920aac0 (the start decision's frame
 ready), and no constraint file changed.
 
+The twentieth pass's GDS is no longer what the flow makes. Its straps from
+the supply pads to the core ring were up to 64 um wide and break the kit's
+slit rules Slt.c.TM1 and Slt.c.TM2 (a TopMetal1 or TopMetal2 area over 30 um
+wide needs slits). Those rules are in the kit's extra deck, which sign-off
+leaves out above 10,000 cells unless asked, and `signoff/carillon_exc.toml`
+now asks for it. `flow/pdn.tcl` now splits each strap into fingers of at
+most 29.5 um, and `scripts/check_slits.py` checks every top-metal area: on
+the power grid stage with the old straps it finds five areas over 30 um, and
+with the new straps none. No full pass of the present flow has reached the
+GDS or sign-off yet, so the figures below are the twentieth pass's.
+
 The routing `tool:` row of `signoff/pending` is its only row. A pass that
 misses any other item fails sign-off outright.
 
@@ -97,7 +108,7 @@ corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless named.
 | standby power | standard cells at most 15% of full load | 10.67% (4.662 of 43.676 mW), pass | `make gate-standby` |
 | spare cells | a group within 150 um of every site | 130.1 um, 136 groups | `make layout-checks` |
 | decap | at least half of the filler area | 86.8% | `make layout-checks` |
-| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass, 0 router violations; the stricter antenna deck passes (10 markers, worst ratio 201.2, none above 1.1 times its rule) | sign-off, `make antenna-strict` |
+| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass without the kit's extra rules, 0 router violations; the stricter antenna deck passes (10 markers, worst ratio 201.2, none above 1.1 times its rule). The extra rules' Slt.c.TM1 and Slt.c.TM2 fail at five supply pad straps (found by `scripts/check_slits.py` on the power grid stage of the same flow); the present flow's power grid stage has none (`make slits-pdn`) | sign-off, `make antenna-strict`, `make slits-pdn` |
 | scan shift, BIST on the final netlist | every chain and every macro | scan and BIST pass (BIST done after 5,755 cycles) | `make gate-scan`, `make gate-bist` |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 (2 others equivalent) and 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off |
@@ -108,7 +119,10 @@ above Metal5, so `scripts/check_routing_layers.py` reads the routed DEF and
 fails on any signal or clock wire above Metal5; `make signoff` runs it.
 Neither `signoff` nor the kit's antenna deck sees a net whose only diode is
 joined above the layer being summed, so `make antenna-strict` runs a stricter
-copy of the kit's deck, made at run time, on the final GDS.
+copy of the kit's deck, made at run time, on the final GDS. CI builds the
+flow only to global placement, where no GDS exists, so
+`scripts/check_slits.py` checks its slit rules Slt.c.TM1 and Slt.c.TM2 on
+the power grid stage in CI and on the final GDS in `make signoff`.
 
 ## Documents
 
@@ -132,16 +146,16 @@ NumPy, `unshare` and `setarch` from util-linux, and the IHP SG13G2 PDK
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off run and the floorplan check, ending with a count of passed and failed steps |
+| `make ci` | the test command: lock, design and bench checks, the flow through global placement, the early sign-off run, the floorplan check and the slit check of the power grid stage (`make slits-pdn`), ending with a count of passed and failed steps |
 | `make synth` | synthesis into build/flow/synth |
 | `make place` | floorplan, scan, power grid, global and detailed placement |
 | `make gds` | clock tree with balancing (each macro clock net fed from above its region buffer, the branch gates' delay ahead of their clock pins, the trunk's and the synthesis gates' nets divided by region), global route with repair, detailed route, the repair rounds on the extracted routed database (functional and shift constraints in turn, until neither finds work, at most `ECO_ROUNDS` = 4, so that the last is a shift round; the functional rounds give the SRAM read registers and late clock-gate enables delay cells on their clocks, within their launch slack and the port skew limits, and bring the tx port registers and the tx_clk register to clk's mean, and every driver over 0.8 ns of slew on a path under 0.05 ns of setup slack gets an sg13g2_buf_4; a second electrical repair with 10% margin follows each round's hold cells and diodes; the shift rounds keep their hold cells off the nets that have under 1.0 ns of functional setup slack; violating nets are routed again up to three times, and long macro inputs get diodes), finish with a clock report per corner, and the GDS with seal ring and fill |
 | `make signoff` | the full sign-off run in all modes and corners on the GDS, in build/flow/signoff, then the project checks, the hand-off views and the analyses (`make project-checks`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make project-checks` | layout checks (utilization, spares, decap share, TopMetal2 spacing, net names, clock-pin slew, routing layers), gate-level scan shift, BIST and standby power on the final netlist, the four-state simulation, the fill script's bad-input test, and the stricter antenna deck on the final GDS (`make antenna-strict`, about 30 minutes) |
+| `make project-checks` | layout checks (utilization, spares, decap share, TopMetal2 spacing, net names, clock-pin slew, routing layers), gate-level scan shift, BIST and standby power on the final netlist, the four-state simulation, the fill script's bad-input test, the stricter antenna deck on the final GDS (`make antenna-strict`, about 30 minutes), and the slit check of TopMetal1 and TopMetal2 on the final GDS (`make slits`) |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) and tables from the final database and the sign-off run, with the check of the LEF and the timing models (doc/handoff.rst), in build/flow/handoff; `make handoff-test` feeds each script a broken input |
 | `make analyses` | the peak workload's activity, the IR drop at 1.25 times its power, and the standby share (doc/analyses.rst); `make analyses-test` feeds each script a broken input |
 | `make eco-metal` | the metal-only ECO stage on spare cells, run on a copy of the final database in build/eco_metal with the example change of doc/eco.rst; `make eco-metal-signoff` judges its GDS in its own out folder, and `make eco-metal-test` feeds the stage a moved cell and a changed untouched wire. It is outside `make signoff` and `make ci`, and its example was last run on release 1.0's database from a checkout at commit 6032325 |
-| `make layout-checks-test`, `make gate-scan-bad`, `make gate-bist-bad`, `make gate-standby-bad`, `make antenna-strict-test` | each project check on a broken input, which it must reject |
+| `make layout-checks-test`, `make gate-scan-bad`, `make gate-bist-bad`, `make gate-standby-bad`, `make antenna-strict-test`, `make slits-test` | each project check on a broken input, which it must reject; `make slits-pdn` first runs its check with a 31 um wide TopMetal2 box added |
 | `make model-check` | the reference model's self-checks |
 | `make help` | every target |
 
