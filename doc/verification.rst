@@ -109,7 +109,7 @@ Runs
      - Reset values of all 128 addresses, five patterns through every writable register, unused bits and addresses, read-only registers and the `CONTROL` fields are checked. Frames of 1 to 47 edges write nothing, and frames of 49 and 64 edges write. `STATUS` is cleared by writing 1, also with a `pps` event swept across the clearing write. `ITERATIONS` is written just before and just after a strobe, and `RUN` twice between strobes.
      - D5, set wins (bracketed)
    * - `host_limits`
-     - The host port runs at 25 MHz with gaps. Coded blocks before alignment are dropped without holding the host off, and blocks of unknown type are dropped. A frame-start block at block 3 raises `FRAME_SLIP` and aligns the frame again. A coded and an audio block are ended by `host_sof`. `FRAME_READY` rises exactly at the last nibble of frame 0. The run raises `AUDIO_LATE`, holds a second audio block until the next strobe, raises `BLOCK_LATE` and `COMPOSITE_LATE`, and compares the host sent alone with the vectors.
+     - The host port runs at 25 MHz with gaps. Coded blocks before alignment are dropped without holding the host off, and blocks of unknown type are dropped. A frame-start block at block 3 raises `FRAME_SLIP` and aligns the frame again. A coded and an audio block are ended by `host_sof`. `FRAME_READY` rises exactly at the last nibble of frame 0. The run raises `AUDIO_LATE`, holds a second audio block until the next strobe, raises `BLOCK_LATE` and `COMPOSITE_LATE`, and compares the host sent alone with the vectors at positions 0 to 23. Audio samples 7 and 8 of that symbol are sent as minus `CARRIER`, so the host is 0 at positions 28 to 32, which must show magnitude 0 and the phase of the sum of the `ATAN` table (1,136).
      - R1, P2 (late replacing block), P3 (alignment while stopped)
    * - `frames`
      - Frame 1 is sent at one block a symbol at 25 MHz, each block queued before the strobe that frees it, with the symbol period shortened by `pps` loads in standby. Frame 1 holds an unknown block and a block ended by `host_sof`. Symbol 0 of frame 1, read through the interleaver applied twice, runs at one iteration, and its first 64 samples are compared. The frame state is then swept across a strobe that would start a loop. The strobe is placed with `pps` 8, 7, 6, 5 and 4 cycles after the cycle of the `host_clk` edge that takes a nibble, and each lead takes three cases, each from the frame aligned at block 0 that the case before leaves: a frame-start block at block 1 with `RUN` set, the last nibble of frame 0 with `RUN` set, and a frame-start block at block 1 in standby. A lead of 7 puts frame 0's last write, and a lead of 6 the type nibble's exit from the FIFO, in the cycle before the strobe. `STATUS`, `FRAME_POSITION`, `LOOP_RUNNING` and `FRAME_READY` must give one of the two outcomes that the interface specification allows, and the symbol that follows is compared over 8 samples (or the pins must stay parked). An earlier nibble must never give the later outcome, and each sweep with `RUN` set must show both. A soft reset ends each stream.
@@ -158,7 +158,7 @@ that runs a loop. Projection runs only with one or more iterations, which
      - 270,959
      - 1.7
    * - `host_limits`
-     - 222,907
+     - 228,532
      - 1.2
    * - `frames`
      - 1,191,822
@@ -293,6 +293,9 @@ build folder of its own.
    * - `rtl/mbist_collar.sv:53`, `bist_enable & bist_read` stuck at 1, in every collar of the copy
      - bank port check
      - fail in `bist`, every bank reads the row it writes in BIST write cycles, bank 0 among them (`bist` passes on its own)
+   * - `rtl/output_unit.sv:448`, the polar conversion negating `x` and `y` for `x` <= 0 in place of `x` < 0
+     - `host_limits`, output unit test
+     - fail, positions 28 to 32 of the host sent alone show phase 3,184 for 1,136, and the output unit test fails at 14 samples with `yr` = 0. The other eleven runs pass.
    * - `rtl/envelope.sv:306`, `stage_valid[5]` stuck at 1 in the copy-out done
      - `workload`, `frames`
      - pass, not caught
@@ -323,6 +326,21 @@ with a checker bound into every 256x32 two-port macro and runs `frames` and
 through the functional pins or the BIST pins, which the specification rules
 out. It reaches inside the design, so it is not
 one of the sign-off runs and does not count for the mutant check.
+
+The polar conversion row covers `yr` = 0. For `y` = (0, 0) the specification
+gives magnitude 0 and the phase of the sum of the `ATAN` table (1,136), and the
+copy adds half a turn (3,184). With `yr` = 0, the copy also changes the result
+for 4,390 of the 32,767 positive values of `yi` and for 4,390 of the 32,768
+negative ones, every value from 1 to 135 and from -1 to -135 among them. The
+output unit test (seed 7) holds `yr` = 0 with `yi` at 0, 1, -1, 100, -100,
+32,767 and -32,768 in the composite, and five samples of `y` = (0, 0) in the
+host sent alone. The scripts of the three unit tests read the verdict from
+the log, because `vvp` exits with 0 after `$finish` whatever the result. Each
+script exits with 1 on a copy with one broken line: the output unit on this
+row's copy, the BIST test on a copy whose controller never sets `bist_done`,
+and the symbol buffer test on a copy that streams from the idle buffer. The copy and the RTL were
+each built with the bench by Verilator in a folder of their own and run with
+all twelve runs.
 
 The last three rows were made for the survivors of a later mutant check, which
 also drew `rtl/host_fifo.sv:70`. Each copy was built with the bench in a

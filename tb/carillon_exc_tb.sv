@@ -147,6 +147,10 @@ module carillon_exc_tb;
   logic [31:0] registers_levels [5];
   logic [23:0] tx_levels [POSITIONS];
 
+  // host at zero in a symbol sent without a composite, y = (0, 0)
+  localparam int ORIGIN = 4;
+  logic [15:0] atan_table [14];
+
   real    clk_period_ns;
   real    host_period_ns;
   string  test;
@@ -324,8 +328,17 @@ module carillon_exc_tb;
     case (which)
       WORKLOAD: return alone_workload[index];
       QUICK: return alone_quick[index];
+      ORIGIN: return origin_sample();
       default: return alone_zero[index];
     endcase
+  endfunction
+
+  // y = (0, 0) takes the y >= 0 branch at every step, so x stays 0 and the angle is the sum of the table
+  function automatic logic [23:0] origin_sample();
+    logic [15:0] angle = '0;
+    foreach (atan_table[index])
+      angle += atan_table[index];
+    return {12'd0, 12'((17'(angle) + 17'd8) >> 4)};
   endfunction
 
   // host blocks
@@ -339,12 +352,18 @@ module carillon_exc_tb;
     end
   endtask
 
-  task automatic push_audio_part(input int symbol, input int first, input int nibbles, input bit with_type);
+  // samples level_first to level_first + level_count - 1 can be replaced by level
+  task automatic push_audio_part(input int symbol, input int first, input int nibbles, input bit with_type,
+                                 input int level_first = 0, input int level_count = 0,
+                                 input logic [15:0] level = '0);
     if (with_type)
       host.push(1'b1, AUDIO);
     for (int index = first; index < first + nibbles; index++) begin
       logic [63:0] word = audio_words[(symbol % VECTOR_SYMBOLS) * AUDIO_WORDS + index / 16];
-      host.push(1'b0, word[63 - 4 * (index % 16) -: 4]);
+      logic [15:0] sample = word[63 - 16 * ((index / 4) % 4) -: 16];
+      if (index / 4 >= level_first && index / 4 < level_first + level_count)
+        sample = level;
+      host.push(1'b0, sample[15 - 4 * (index % 4) -: 4]);
     end
   endtask
 
@@ -493,6 +512,15 @@ module carillon_exc_tb;
     end
     if (late > 0)
       note($sformatf("symbol %0d: %0d samples out of their windows", symbol, late));
+  endtask
+
+  // drops the samples strobed before the slot of position first, which have no vector
+  task automatic skip_samples(input longint strobe, input int first);
+    wait_until(strobe + SLOT_CYCLES * first + 14);
+    while (tx.sample_cycle.size() != 0 && tx.sample_cycle[0] < strobe + SLOT_CYCLES * (first + 1)) begin
+      void'(tx.sample_cycle.pop_front());
+      void'(tx.sample_value.pop_front());
+    end
   endtask
 
   // after a stop strobe: the last sample in slot 0, then the pins parked exactly
@@ -749,6 +777,7 @@ module carillon_exc_tb;
     $readmemh("tests/cases/host_alone_workload.hex", alone_workload);
     $readmemh("tests/cases/host_alone_quick.hex", alone_quick);
     $readmemh("tests/cases/host_alone_zero.hex", alone_zero);
+    $readmemh("tests/cases/table_atan.hex", atan_table);
     check_vectors();
 
     $readmemh("tests/cases/audio_levels.hex", audio_levels);
@@ -808,7 +837,8 @@ module carillon_exc_tb;
         tx_zero[VECTOR_SYMBOLS * POSITIONS - 1] === 24'd0 ||
         alone_workload[VECTOR_SYMBOLS * POSITIONS - 1] === 24'd0 ||
         alone_quick[VECTOR_SYMBOLS * POSITIONS - 1] === 24'd0 ||
-        alone_zero[VECTOR_SYMBOLS * POSITIONS - 1] === 24'd0)
+        alone_zero[VECTOR_SYMBOLS * POSITIONS - 1] === 24'd0 ||
+        $isunknown(atan_table[13]) || atan_table[13] === 16'd0)
       fail("test vectors in tests/cases are missing or short");
   endtask
 

@@ -298,6 +298,7 @@ task automatic run_host_limits();
   longint strobe_loop;
   longint strobe_stream;
   logic [63:0] last_word;
+  logic [15:0] carrier_level;
 
   start_up(40.0);
   load_registers(WORKLOAD);
@@ -352,9 +353,12 @@ task automatic run_host_limits();
   expect_position(0, "frame ready");
 
   // audio 0: a block ended by host_sof, then 600 of its nibbles before the loop starts
+  // Samples 7 and 8 are set to minus CARRIER, so the host alone is y = (0, 0) at positions 28 to 32.
+  // Positions 0 to 23 take samples 0 to 6 only and keep their vectors.
   host.gap_percent = 25;
-  push_audio_part(0, 0, 300, 1'b1);
-  push_audio_part(0, 0, 600, 1'b1);
+  carrier_level = -16'(register_value(WORKLOAD, CARRIER - ITERATIONS));
+  push_audio_part(0, 0, 300, 1'b1, 7, 2, carrier_level);
+  push_audio_part(0, 0, 600, 1'b1, 7, 2, carrier_level);
   wait_host_drained(20000, "audio 0 in part");
   sticky_may = 6'b000100;
   control_value = RUN;
@@ -386,7 +390,11 @@ task automatic run_host_limits();
   if (host_ready !== 1'b1 && host.pending() > 1000)
     fail("second audio block still held 300 cycles after the strobe");
   fork
-    expect_samples(strobe_stream, WORKLOAD, 1'b1, 0, 0, 24, 1'b1);
+    begin
+      expect_samples(strobe_stream, WORKLOAD, 1'b1, 0, 0, 24, 1'b1);
+      skip_samples(strobe_stream, 28);
+      expect_samples(strobe_stream, ORIGIN, 1'b1, 0, 28, 5, 1'b0);
+    end
   join_none
   expect_sticky(6'b001010, "composite not ready and block 0 of frame 1 late at the streaming strobe");
   clear_sticky(6'b001010);
@@ -396,7 +404,7 @@ task automatic run_host_limits();
   reg_read(FRAME_POSITION, position);
   if (position !== 32'd2)
     fail($sformatf("frame position %0d after two strobes", position));
-  wait_until(strobe_stream + SLOT_CYCLES * 25 + 20);
+  wait_until(strobe_stream + SLOT_CYCLES * 34 + 20);
   expect_sticky(6'd0, "end of host_limits");
   expect_host_ready_bound(SYMBOL_CYCLES, "host_limits");
 endtask

@@ -34,6 +34,11 @@ def main():
     real[1000:1008] = extremes_real
     imag[1000:1008] = extremes_imag
 
+    # yr at zero with yi at zero, small and full scale, at positions 64 to 70 where the window is 1
+    axis_imag = [0, 1, -1, 100, -100, 32767, -32768]
+    real[8:15] = 0
+    imag[8:15] = axis_imag
+
     audio_first = random16(rng, model.AUDIO_SAMPLES)
     audio_first[0:4] = [32767, -32768, 32767, -32768]
     audio_first[266:270] = [-32768, 32767, -32768, 32767]
@@ -41,10 +46,17 @@ def main():
     carrier_first = 30000
     carrier_second = -12345
 
+    # host at zero at positions 400 to 404 of the host alone
+    audio_second[100:102] = -carrier_second
+
     yr, yi = model.output_samples(real, imag, audio_first, carrier_first)
     expected = model.transmitter_words(yr, yi)
     yr, yi = model.host_alone_samples(audio_second, carrier_second)
     expected += model.transmitter_words(yr, yi)
+
+    # y = (0, 0) takes the y >= 0 branch at every step, so its angle is the sum of the table
+    origin = ((int(model.ATAN.sum()) + 8) >> 4) & 4095
+    assert expected[64] == origin and expected[model.POSITIONS + 400] == origin
 
     dump("composite.hex", model.composite_words(real, imag), 16)
     dump("audio_a.hex", model.audio_words(audio_first), 16)

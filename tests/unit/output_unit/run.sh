@@ -8,4 +8,7 @@ mkdir -p "$out"
 cd "$out"
 python3 "$root/tests/unit/output_unit/make_vectors.py" "$seed"
 iverilog -g2012 -o tb.vvp "$root/tests/unit/output_unit/tb_output_unit.sv" "$root/rtl/output_unit.sv"
-vvp -n tb.vvp
+
+# vvp exits 0 after $finish whatever the result, so the verdict is read from the log
+vvp -n tb.vvp | tee output.log
+grep -q "^PASS output_unit" output.log
