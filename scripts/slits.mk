@@ -5,7 +5,7 @@ SLITS_CHECK := $(PYTHON_EXE) scripts/check_slits.py
 # the bad input: one 31 um wide TopMetal2 box in the die's lower left corner
 SLITS_BAD_BOX := TopMetal2 100 100 131 160
 
-.PHONY: slits slits-test slits-pdn
+.PHONY: slits slits-test slits-pdn pad-windows
 
 $(SLITS_DIR):
 	mkdir -p $@
@@ -31,3 +31,20 @@ slits-pdn: $(SLITS_DIR)/4_pdn.gds
 	  echo "the slit check passed a 31 um wide TopMetal2 box"; exit 1; fi
 	grep '^slits FAIL  TopMetal2' $(SLITS_DIR)/4_pdn_bad.txt
 	$(SLITS_CHECK) $< 2>&1 | tee $(SLITS_DIR)/4_pdn.txt
+
+# The kit's extra deck on the supply pads of each edge, cut out of the final GDS (PAD_WINDOWS_GDS
+# names another). Every window breaks rules where the cut splits shapes, and the kit's bond pad
+# holds TopVia2 under its opening (Pad.kR), so the target only lists the rules that fired.
+PAD_WINDOWS_DIR := $(FLOW)/pad_windows
+PAD_WINDOWS_GDS ?= $(FLOW)/final.gds
+KIT_EXTRA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+
+pad-windows:
+	mkdir -p $(PAD_WINDOWS_DIR)
+	$(PYTHON_EXE) scripts/pad_windows.py $(PAD_WINDOWS_GDS) $(PAD_WINDOWS_DIR)
+	for edge in south west north east; do \
+	  klayout -b -r $(KIT_EXTRA_DECK) -rd input=$(abspath $(PAD_WINDOWS_DIR))/$$edge.gds -rd topcell=carillon_exc \
+	    -rd report=$(abspath $(PAD_WINDOWS_DIR))/$$edge.lyrdb -rd threads=2 -rd run_mode=deep > $(PAD_WINDOWS_DIR)/$$edge.log 2>&1; \
+	  grep -q 'KLayout DRC run for maximum ruleSet completed' $(PAD_WINDOWS_DIR)/$$edge.log || { echo "$$edge: the deck did not finish"; exit 1; }; \
+	  echo "$$edge: $$(grep -E '^Rule .*: [1-9][0-9]* error' $(PAD_WINDOWS_DIR)/$$edge.log | sed 's/^Rule //' | tr '\n' ' ')"; \
+	done

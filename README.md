@@ -156,6 +156,7 @@ NumPy, `unshare` and `setarch` from util-linux, and the IHP SG13G2 PDK
 | `make analyses` | the peak workload's activity, the IR drop at 1.25 times its power, and the standby share (doc/analyses.rst); `make analyses-test` feeds each script a broken input |
 | `make eco-metal` | the metal-only ECO stage on spare cells, run on a copy of the final database in build/eco_metal with the example change of doc/eco.rst; `make eco-metal-signoff` judges its GDS in its own out folder, and `make eco-metal-test` feeds the stage a moved cell and a changed untouched wire. It is outside `make signoff` and `make ci`, and its example was last run on release 1.0's database from a checkout at commit 6032325 |
 | `make layout-checks-test`, `make gate-scan-bad`, `make gate-bist-bad`, `make gate-standby-bad`, `make antenna-strict-test`, `make slits-test` | each project check on a broken input, which it must reject; `make slits-pdn` first runs its check with a 31 um wide TopMetal2 box added |
+| `make pad-windows` | the kit's extra deck on four windows over the supply pads of each edge, cut out of the final GDS (`PAD_WINDOWS_GDS` names another), listing the rules that fire; a window breaks rules where the cut splits shapes, so it is read by hand and is no check |
 | `make model-check` | the reference model's self-checks |
 | `make help` | every target |
 
