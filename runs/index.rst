@@ -596,3 +596,12 @@ folder.
      - 0 router, 0 DRC markers
      - 846,135 (sign-off)
      - Twentieth route
+   * - twenty-first pass, the first with the supply pad straps split into fingers: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 24e9a90, 8 threads
+     - second repair round; the run record was written there, so no finish, GDS or sign-off run
+     - -4.484 at global route, -5.434 before the first repair round (flow)
+     - -13.72 at global route (flow)
+     - -3.519 in shift before the second round (flow)
+     - 0
+     - 0 router violations after routing and after round 1; no slit area on the routed database
+     - 838,485 after round 1 (flow)
+     - Twenty-first route

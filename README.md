@@ -71,7 +71,10 @@ now asks for it. `flow/pdn.tcl` now splits each strap into fingers of at
 most 29.5 um, and `scripts/check_slits.py` checks every top-metal area: on
 the power grid stage with the old straps it finds five areas over 30 um, and
 with the new straps none. No full pass of the present flow has reached the
-GDS or sign-off yet, so the figures below are the twentieth pass's.
+GDS or sign-off yet. The twenty-first pass (runs/twenty_first_route.rst,
+commit 24e9a90) was in its second repair round when its record was written,
+with 0 routing violations and no slit area on its routed database, so the
+figures below are the twentieth pass's.
 
 The routing `tool:` row of `signoff/pending` is its only row. A pass that
 misses any other item fails sign-off outright.
