@@ -445,7 +445,7 @@ extension). With `(zr, zi)` the stored sample and `ps` its host position:
 The window is `W[i] = floor(32768 sin^2(pi (i + 0.5) / 64) + 0.5)` for
 `i` = 0 to 31. `w(p)` is `W[p]` for `p` < 32, `W[1079 - p]` for `p` >= 1048 and
 1 elsewhere. The output needs audio samples 0 to 14 and 256 to 269 of the
-symbol being sent. For a symbol sent without a composite (section Standby),
+symbol being sent. For a symbol sent without a composite (section Symbol buffer),
 `y = (host(p), 0)`.
 
 Polar conversion
