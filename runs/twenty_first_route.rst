@@ -236,3 +236,21 @@ Not run or not checked
   seen to fail on the straps of 1c7837e and on a 31 um box, and to fail
   without a GDS; it was not compared with the kit's deck on any layout beyond
   the four windows and the whole pdn stage above.
+
+Rounds 2 to 4 and sign-off
+--------------------------
+
+Rounds 2 to 4 ran on 30 December from round 1's database in the same build
+folder, from a fresh clone of fbd4701 (no flow, constraint or RTL file
+differs from 24e9a90), with the commands of the 8_eco recipe. Round 2 read
+-3.519 ns of hold before its repairs, as in the first attempt. Rounds ended
+at 0 routing violations; the final database has 47,225 cells, 60.3% of the
+core. `make signoff SIGNOFF_ARGS=--record` then built the finish stage and
+the filled GDS and ran sign-off with the kit's extra rules:
+SIGNOFF OPEN, 27 passed; open: routing (its `tool:` row); lock N/A, since
+that clone had no locked files beside it. DRC passed with the extra rules
+(863 rules, 9,113 s). Setup +0.224 ns at slow, hold +0.082 ns (fast),
+recovery +0.577 ns, output setup +0.898 ns, IR drop 0.278%/0.270%, power
+71.66 mW, clock-pin slew 121.3 ps, shift port skew 0.768 ns. LVS 24/24.
+Layout checks and handoff-test (22/22) passed; the analyses were running
+when this was written. README figures are not yet moved to this pass.
