@@ -596,12 +596,12 @@ folder.
      - 0 router, 0 DRC markers
      - 846,135 (sign-off)
      - Twentieth route
-   * - twenty-first pass, the first with the supply pad straps split into fingers: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 24e9a90, 8 threads
-     - second repair round; the run record was written there, so no finish, GDS or sign-off run
-     - -4.484 at global route, -5.434 before the first repair round (flow)
-     - -13.72 at global route (flow)
-     - -3.519 in shift before the second round (flow)
+   * - twenty-first pass, the first with the supply pad straps split into fingers: `make signoff SIGNOFF_ARGS=--record`, fresh clone of 24e9a90, 8 threads, to the first repair round; rounds 2 to 4 by hand with the recipe's commands, then `make signoff SIGNOFF_ARGS=--record` from a clone of fbd4701 on the same build
+     - sign-off run with the kit's extra rules, the project's checks, hand-off and analyses; SIGNOFF OPEN, on the routing `tool:` row alone
+     - +0.224 (sign-off, every mode and corner met); -4.484 at global route (flow)
+     - 0 (sign-off)
+     - +0.082 (sign-off, fast)
      - 0
-     - 0 router violations after routing and after round 1; no slit area on the routed database
-     - 838,485 after round 1 (flow)
+     - 0 router, 0 DRC markers with the extra deck; no slit area
+     - 846,407 (sign-off)
      - Twenty-first route

@@ -2,12 +2,29 @@ Twenty-first route
 ==================
 
 The twenty-first pass is the first layout with the supply pad straps split
-into fingers (commit 24e9a90). It is one `make signoff SIGNOFF_ARGS=--record`
-in a fresh clone of that commit with an empty build folder
-(/var/cache/carillon-release14), at the Makefile's 8 threads, started at
-00:31 UTC on 30 December. It was still in its second repair round when this
-record was written, so it gives no GDS and no sign-off verdict, and the
-layout picture and runs/signoff.csv stay those of the twentieth pass.
+into fingers (commit 24e9a90), and the layout that the README, the hand-off
+notes and the analyses describe. It ran in two parts in one build folder
+(/var/cache/carillon-release14), at the Makefile's 8 threads:
+
+1. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 24e9a90 with an
+   empty build folder, started at 00:31 UTC on 30 December. It ran synthesis,
+   the floorplan, placement, the tree, routing and the first repair round
+   (ended 04:00), and was stopped in the second repair round.
+2. From a fresh clone of fbd4701, whose flow, constraint and RTL files are
+   those of 24e9a90 (it adds run records, documents and the pad-window
+   script), with `build` linked to the same folder and every tracked file
+   dated before the stage outputs, so that make took the stages up to round 1
+   as built. The `8_eco` recipe always starts again at round 1, so rounds 2
+   to 4 were run by hand with the recipe's own commands, in its order, from
+   round 1's database (06:04 to 08:25). `make signoff SIGNOFF_ARGS=--record`
+   in that clone then built the finish stage and the filled GDS, and ran the
+   sign-off, the project checks, the hand-off views and the analyses (ended
+   11:32).
+
+So the pass is one flow from one synthesis, but not one uninterrupted make
+run. Synthesis was not run again in the second part (its content stamp
+matched). The hand-off tables name "commit fbd4701 with local changes": the
+one change in that clone was runs/signoff.csv, written by `--record`.
 
 Cause
 -----
@@ -146,9 +163,9 @@ rule fires in any window. Its Pad.kR markers (TopVia2 under the passivation
 opening, a recommended rule) lie in the bond pad cell, whose own layout holds
 144 TopVia2 cuts under its opening, and its Pad.d1R markers (pad to Activ
 space, recommended) are reported in a pad cell's coordinates. Both come with
-the kit's bond pad and pad cells and appear with the old and the new straps,
-so a sign-off run with the extra rules may report Pad.kR at every bond pad.
-They were not traced further. Every window also breaks well, active,
+the kit's bond pad and pad cells and appear with the old and the new straps.
+Sign-off's run with the extra rules treats those cells as black boxes and
+gave 0 for both rules (section Sign-off). Every window also breaks well, active,
 gate, implant and metal enclosure rules where the cut splits shapes; those
 were not traced either.
 
@@ -160,11 +177,11 @@ gate, implant, contact, contact bar (CntB) and Metal1 enclosure markers:
 kit's two-port SRAMs and 3,057 outside any macro or pad (CntB.a1 1,623,
 Act.e 576, Cnt.f 387, Cnt.j 132, Gat.c 132 and fewer of others), 445 more
 in the two-port SRAM's own subcells, and Pad.kR 576 and Pad.d1R 4 in the bond
-pads. The markers outside the macros were not traced to their cells. The rule
-files of the main deck, which sign-off ran on the twentieth pass's GDS with 0
-markers, name none of these rules (searched by name), so a sign-off run with the extra rules may fail
-on them; whether it treats the kit's macros as black boxes for these rules
-was not read.
+pads. The rule files of the main deck, which sign-off ran on the twentieth
+pass's GDS with 0 markers, name none of these rules (searched by name). The
+markers outside the macros come from tie cells not yet legalized on that
+stage (section Extra deck before sign-off), and sign-off's run of the deck
+on the final GDS gave none.
 
 Pass
 ----
@@ -193,8 +210,8 @@ beside macro inputs, and changed 1,791 cells in all. Three antenna rounds
 followed (44, 7 and 1 nets over the rule), and the round ended at 04:00, after
 131 minutes, with 0 routing violations, 46,933 cells and 60.2% of the core.
 The second round (shift) read 0.000 ns of setup and -3.519 ns of hold at slow
-before its repairs (twentieth pass -3.285 ns). The functional setup after the
-first round is read by the third round, which had not started.
+before its repairs (twentieth pass -3.285 ns), in the first part and again
+when it was run in the second.
 
 .. list-table:: Against the twentieth pass (flow figures, slow corner)
    :header-rows: 1
@@ -221,36 +238,255 @@ first round is read by the third round, which had not started.
      - -3.285 ns
      - -3.519 ns
 
+Repair rounds and GDS
+---------------------
+
+Rounds 2 to 4 ran in the second part of the pass (flow figures, slow corner
+unless named). Each ended with 0 routing violations.
+
+.. list-table:: Repair rounds 2 to 4
+   :header-rows: 1
+
+   * - Round
+     - Before its repairs
+     - Repairs
+     - Time
+   * - 2 (shift)
+     - hold -3.519 ns, 62 slew and capacitance misses
+     - 16 delay cells on the clock muxes' test inputs, 69 hold buffers, 261 cells changed; one antenna round (15 nets)
+     - 50 minutes
+   * - 3 (func)
+     - setup +0.224 ns, hold +0.070 ns, 42 misses
+     - 3 delay cells ahead of the port registers, 25 cells changed
+     - 47 minutes
+   * - 4 (shift)
+     - hold -0.082 ns, 42 misses
+     - 6 hold buffers, 18 cells changed
+     - 42 minutes
+
+The final database has 47,225 cells, 843,408 um2 of cells and 60.3% of the
+core (`make layout-checks`). The finish stage and the GDS with seal ring and
+fill took 14 minutes. The finish stage's own report reads -5.345 ns of
+setup at slow (`final_corners.rpt`): that is the flow's `tx_clk` figure,
+which times the divided clock with the slow corner's latency mixed in, and
+which sign-off, one corner at a time, does not see; it was -5.7 ns in
+earlier passes.
+
+The flow's clock report of the final database (`final_clock_*.rpt`, func
+constraints, 6,130 clock pins with the clock gates' own):
+
+.. list-table:: Clock tree of the final database
+   :header-rows: 1
+
+   * - Corner
+     - Insertion, mean
+     - Spread, 1% to 99%
+     - Worst clock-pin slew
+     - Pins over 150 ps
+   * - slow
+     - 6.143 ns
+     - 4.914 ns
+     - 783 ps at `_50180_`
+     - 83
+   * - typical
+     - 3.797 ns
+     - 3.030 ns
+     - 570 ps at `_50180_`
+     - 41
+   * - fast
+     - 2.497 ns
+     - 2.082 ns
+     - 439 ps at `_50180_`
+     - 24
+
+`_50180_` is frame 4's read-data load gate (`sg13g2_slgcp_1` at (867, 601)
+um). The macros' clock pins come 0.368 to 0.788 ns before the mean of their
+registers at slow: banks 0.368 to 0.544, frames 0.572 to 0.788, symbol
+buffers 0.705 and 0.729. The plan asks for 0.3 to 0.5 ns, so the frames, the
+symbol buffers and bank 3 lie outside it.
+
+Sign-off
+--------
+
+`signoff run` (signoff 1.6d) with the kit's extra rules ran for 9,113 s and
+ended::
+
+    SIGNOFF OPEN carillon_exc (not signed off): 27 passed; open: routing;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Routing's one failing item is the `top_layer` row of `signoff/pending`
+(40 port nets on the bond pads' TopMetal2 pins), as in every pass since the
+sixth. The lock check was not applicable because the clone had no locked
+files beside it; `signoff lock` and CI compare them. DRC ran 863 rules,
+the extra deck among them, with no marker; the kit's SRAMs, pads, corners,
+pad fillers and bond pads are black boxes, and 693 Pad.fR markers where a
+bond pad meets its I/O cell were noted and not counted. The extra deck's
+logs on the final GDS give 0 for Slt.c.TM1, Slt.c.TM2, M2.c1, CntB.a1,
+Act.e, Cnt.f, Cnt.j, Gat.c, Pad.kR and Pad.d1R. LVS compared 164,031
+instances, 47,992 nets and 44 ports (24 of 24 items). Antenna, electrical,
+equivalence with the synthesized netlist and with the RTL, the bench (12
+runs), gate-level simulation (24 runs), coverage (99.43% of lines, 99.23% of
+branches) and mutants (26 of 30 with 2 equivalent, and 18 of 20) passed.
+
+.. list-table:: Timing at sign-off, worst slack in ns
+   :header-rows: 1
+
+   * - Check
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - setup, func
+     - 0.224
+     - 1.904
+     - 2.357
+   * - setup, bist
+     - 0.472
+     - 1.904
+     - 2.357
+   * - output setup, func and bist
+     - 0.938
+     - 0.899
+     - 0.919
+   * - hold, func
+     - 0.149
+     - 0.108
+     - 0.082
+   * - setup, shift
+     - 15.870
+     - 17.198
+     - 17.793
+   * - hold, shift
+     - 0.149
+     - 0.108
+     - 0.082
+   * - recovery, func and bist
+     - 0.577
+     - 3.732
+     - 5.461
+   * - removal, func and bist
+     - 0.844
+     - 0.436
+     - 0.227
+
+The worst setup path is the BIST busy flag into the transform branch clock
+gate (`u_mbist_ctrl.bist_busy` to `u_transform_gate/GATE`); the worst hold
+is `u_envelope.peak_sq[5]` into the scan input of
+`u_xform_engine.bank_write_data[58]` at fast, in func and shift alike.
+
+.. list-table:: Clocks and power at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Twenty-first pass
+     - Limit
+   * - clock-pin slew, typical
+     - 121.3 ps, 0 of 5,966 pins over
+     - 150 ps
+   * - port skew, func, slow: clk, host_clk, spi_sck
+     - 0.104, 0.222, 1.025 ns
+     - 0.5, 1.2, 1.5 ns
+   * - port skew, shift: slow, typical, fast
+     - 0.768, 0.403, 0.332 ns
+     - 1.2 ns
+   * - power, func, typical, workload
+     - 71.66 mW
+     -
+   * - static IR drop, VDD and VSS
+     - 0.278% and 0.270%
+     - 1.6%
+
+Project checks, hand-off and analyses
+-------------------------------------
+
+All passed in the second part's `make signoff`:
+
+* `make layout-checks`: utilization 60.3%, farthest site 130.4 um from a
+  spare group (136 groups), decap 87.0% of the filler area, no net named as
+  an instance, TM2 spacing, and no signal or clock wire above Metal5
+  (`scripts/check_routing_layers.py`, 46,336 routed nets).
+* `make gate-checks`: every chain returns its bits after its length
+  (1,452, 1,453, 1,453 and 1,453 flops; 5, 6, 4 and 4 lockup latches);
+  BIST done after 5,755 cycles with every macro passing; standby draws
+  10.72% of full load (4.671 of 43.589 mW).
+* `make four-state`, `make fill-check-test`.
+* `make antenna-strict`: 8 markers, worst ratio 200.3 against 220, none
+  above 1.1 times its rule; `make antenna-strict-test` failed its three bad
+  inputs.
+* `make slits` on the final GDS: TopMetal1 110 merged shapes and TopMetal2
+  236, none over 30 um wide; `make slits-test` failed on the added 31 um box.
+* `make handoff` (about two minutes): 44 LEF pins, 135 port slacks within
+  tolerance in 3 corners; the logical views keep 47,348 of the 164,031
+  instances. `make handoff-test` caught 22 of 22 broken inputs.
+* `make analyses`: the peak window holds iteration 32 and every macro; IR
+  drop 0.347% (VDD) and 0.338% (VSS) at 1.25 times the workload's 57.2 mW;
+  standby 10.72%. `make analyses-test` failed on all 9 broken inputs.
+
+Extra deck before sign-off
+--------------------------
+
+The FEOL markers that the extra deck found on the pdn stage (section Fix)
+come from the tie cells that `repair_tie_fanout` in `flow/floorplan.tcl`
+puts down before placement legalizes them: on that stage 272 `tielo`
+cells overlap SRAM boxes and 1,439 `tiehi` cells lie within 10 um of them,
+and the markers lie along the SRAM edges. A small GDS of standard cells
+alone gave no marker. The deck on the routed database before the repair
+rounds (8_route, deep mode, 4 threads, about 4 hours) found only M2.c1 6,
+Pad.kR 576 and Pad.d1R 4; the M2.c1 markers were not traced, and the rounds
+rerouted nets after it. Sign-off's run of the same deck on the final GDS,
+with the kit's SRAMs, pads and bond pads as black boxes, gives 0 for M2.c1
+and for each FEOL rule above, so no flow change was made for them. The
+Pad.kR and Pad.d1R markers lie inside the bond pads and pad cells, which
+sign-off does not check inside.
+
+.. list-table:: Against the twentieth pass (sign-off and project checks)
+   :header-rows: 1
+
+   * - Figure
+     - Twentieth pass
+     - Twenty-first pass
+   * - setup, slow
+     - +0.138 ns
+     - +0.224 ns
+   * - hold, worst
+     - +0.020 ns (shift, slow)
+     - +0.082 ns (fast)
+   * - clock-pin slew, typical
+     - 104.0 ps
+     - 121.3 ps
+   * - shift port skew, slow
+     - 0.767 ns
+     - 0.768 ns
+   * - IR drop, VDD and VSS
+     - 0.272%, 0.269%
+     - 0.278%, 0.270%
+   * - power
+     - 71.75 mW
+     - 71.66 mW
+   * - final cells
+     - 47,212
+     - 47,225
+   * - stricter antenna deck
+     - 10 markers, worst 201.2
+     - 8 markers, worst 200.3
+   * - DRC
+     - main deck only
+     - main and extra decks
+
 Not run or not checked
 ----------------------
 
-* The pass has no finish stage, GDS, sign-off run, project checks or
-  hand-off yet. Timing, IR drop, power, LVS and DRC of the present flow are
-  therefore not known, and neither is the effect of the narrower straps on
-  IR drop (the west VDD strap is 20.38 um, where it was 27.0 um, because the
-  finger rule counts a VDD line that starts 9.1 um below the stretch; that is
-  safe but wider than needed).
-* Sign-off with the kit's extra rules has never run. Its time on this die and
-  its verdict on the markers listed above are not known.
+* The pass is not one uninterrupted `make signoff`: rounds 2 to 4 were run
+  by hand with the recipe's commands. A clean `make signoff` of the present
+  tree would run all four rounds in one go; it was not run.
+* From the tree stage on, the pass took another course than the twentieth
+  (1,121 hold buffers for 1,116, -4.484 ns at global route for -1.636 ns).
+  Whether the new straps cause this was not found.
+* The M2.c1 markers on the routed database before the rounds were not traced.
 * The slit check reads the drawing, slit and exempt layers by number. It was
-  seen to fail on the straps of 1c7837e and on a 31 um box, and to fail
-  without a GDS; it was not compared with the kit's deck on any layout beyond
-  the four windows and the whole pdn stage above.
-
-Rounds 2 to 4 and sign-off
---------------------------
-
-Rounds 2 to 4 ran on 30 December from round 1's database in the same build
-folder, from a fresh clone of fbd4701 (no flow, constraint or RTL file
-differs from 24e9a90), with the commands of the 8_eco recipe. Round 2 read
--3.519 ns of hold before its repairs, as in the first attempt. Rounds ended
-at 0 routing violations; the final database has 47,225 cells, 60.3% of the
-core. `make signoff SIGNOFF_ARGS=--record` then built the finish stage and
-the filled GDS and ran sign-off with the kit's extra rules:
-SIGNOFF OPEN, 27 passed; open: routing (its `tool:` row); lock N/A, since
-that clone had no locked files beside it. DRC passed with the extra rules
-(863 rules, 9,113 s). Setup +0.224 ns at slow, hold +0.082 ns (fast),
-recovery +0.577 ns, output setup +0.898 ns, IR drop 0.278%/0.270%, power
-71.66 mW, clock-pin slew 121.3 ps, shift port skew 0.768 ns. LVS 24/24.
-Layout checks and handoff-test (22/22) passed; the analyses were running
-when this was written. README figures are not yet moved to this pass.
+  seen to fail on the straps of 1c7837e and on a 31 um box, and agreed with
+  the extra deck on the four pad windows, the whole pdn stage and the final
+  GDS (no area, no marker); it was not compared on any other layout.
+* The frame 4 read-data load gate `_50180_` sees 570 ps of slew at typical on
+  its `CLK` pin, which sign-off's clock-pin slew, counting registers and
+  macros only, does not judge. The macro clock offsets exceed the plan's
+  0.5 ns at seven macros. Neither was worked on in this pass.
