@@ -10,12 +10,14 @@ in current, sign-off holds the drop at the workload's own power to 1.6%. In
 standby the standard cells must draw less than 15% of their power at full load
 (Carillon-EXC specification, section Run and standby).
 
-The figures below come from the twentieth pass (run record Twentieth
-route, the layout of commit 920aac0), from its sign-off run and from `make
-gate-standby` on its final netlist, as `make signoff` ran them on that
-pass's databases from a checkout at commit 5909cf3. The sixth pass, release
-1.0, and the eighteenth pass, the last layout of the RTL before 920aac0, are
-named where they are compared.
+The figures below come from the twenty-first pass (run record Twenty-first
+route, the layout of commit 24e9a90 from the RTL of 920aac0), from its
+sign-off run and from `make gate-standby` on its final netlist, as `make
+signoff` ran them on that pass's databases from a checkout at commit
+fbd4701. The sixth pass, release 1.0, the eighteenth pass, the last layout
+of the RTL before 920aac0, and the twentieth pass, the last before the
+supply pad straps were split into fingers, are named where they are
+compared.
 
 Peak workload
 -------------
@@ -125,7 +127,7 @@ source that sign-off read differs from the checkout.
      - 1,226
 
 All three conditions hold at once in the window. Both tables are the same
-as the eighteenth pass's, cycle for cycle. Note that the frame buffer
+as the eighteenth and twentieth passes', cycle for cycle. Note that the frame buffer
 macros `u_frame_0` to `u_frame_3` are enabled in only 4 of its 380,796 cycles,
 for the host's writes and two reads each, so the window meets "every macro
 active" without loading those four.
@@ -136,7 +138,7 @@ Static IR drop
 Sign-off solves each core rail statically with the kit's layer resistances,
 the typical-corner power of every cell and macro in the peak window, and the
 pad connections as ideal sources. The pads' own current is left out, so the
-solved power is the 71.752 mW total less 14.421 mW of pads. `ir_drop.py` takes
+solved power is the 71.660 mW total less 14.421 mW of pads. `ir_drop.py` takes
 the power and the worst drop of each rail from the solver's log, checks the
 drop against the lowest (or, on `VSS`, highest) node voltage in the rail's
 voltage file, and scales the drop by 1.25. It fails when a rail of sign-off's
@@ -153,25 +155,27 @@ when the solved power does not match the power check.
      - 1.25 x power (mW)
      - Drop (mV)
      - Drop (%)
-      * - VDD
-     - 57.3
-     - 3.266
-     - 0.272
-     - 71.6
-     - 4.082
-     - 0.340
+   * - VDD
+     - 57.2
+     - 3.333
+     - 0.278
+     - 71.5
+     - 4.166
+     - 0.347
    * - VSS
-     - 57.3
-     - 3.231
-     - 0.269
-     - 71.6
-     - 4.039
-     - 0.337
+     - 57.2
+     - 3.245
+     - 0.270
+     - 71.5
+     - 4.056
+     - 0.338
 
-Both rails are well inside the limit (0.297% and 0.300% at the workload's
-power in the eighteenth pass). The worst nodes lie near (1924, 1221) um on
-`VDD`, by the clock-balance buffer `clock_balance_3229940`, and (992, 1119) um
-on `VSS`, by the hold buffer `hold8800` (sign-off's IR check).
+Both rails are well inside the limit (0.272% and 0.269% at the workload's
+power in the twentieth pass, whose straps from the supply pads were single
+boxes up to 64 um wide; 0.297% and 0.300% in the eighteenth). The worst nodes
+lie near (1924, 1221) um on `VDD`, by the clock-balance buffer
+`clock_balance_3439966`, and (992, 1119) um on `VSS`, by the hold buffer
+`hold8800` (sign-off's IR check).
 
 Standby power
 -------------
@@ -193,38 +197,39 @@ add up to the total, or when the share reaches 15%.
    * - Group
      - Full load
      - Standby
-      * - Sequential
-     - 14.297
+   * - Sequential
+     - 14.308
      - 0.905
    * - Combinational
-     - 6.357
-     - 0.260
+     - 6.383
+     - 0.255
    * - Clock
-     - 23.022
-     - 3.498
+     - 22.898
+     - 3.511
    * - Standard cells
-     - 43.676
-     - 4.662
+     - 43.589
+     - 4.671
    * - Share of full load (standard cells)
      - 100 %
-     - 10.67 %
+     - 10.72 %
    * - Macro (not counted)
      - 14.168
      - 0.403
    * - Pad (not counted)
-     - 14.422
-     - 0.024
+     - 14.421
+     - 0.023
    * - Window (ns)
      - 3,703,745 to 6,978,590
      - 492,857 to 687,475
-      * - Pins with activity
-     - 151,372
-     - 151,372
+   * - Pins with activity
+     - 151,393
+     - 151,393
 
-The twentieth pass meets the standby requirement: standby draws 10.67% of
-full load (10.89% in the eighteenth pass, 10.26% in the sixth). The clock
-group is 3.498 mW of the standby figure (3.710 mW in the eighteenth pass,
-3.180 mW in the sixth); in the fourth pass it was
+The twenty-first pass meets the standby requirement: standby draws 10.72%
+of full load (10.67% in the twentieth pass, 10.89% in the eighteenth, 10.26%
+in the sixth). The clock group is 3.511 mW of the standby figure (3.498 mW in
+the twentieth pass, 3.710 mW in the eighteenth, 3.180 mW in the sixth); in
+the fourth pass it was
 8.022 mW of 11.179 mW (25.25%), and in the fifth 5.62 mW of 7.50 mW (17.6%,
 on a renamed copy of its netlist). The frame read gate and read-data
 load enables (fifth pass) and the spare flops behind the transform branch gate
@@ -291,7 +296,7 @@ Make targets
 
 Each test passes only when its script fails with the expected error. All nine
 did on the fourth pass's outputs, on the sixth pass's, on the eighteenth
-pass's and on the twentieth pass's. Four checks
+pass's, on the twentieth pass's and on the twenty-first pass's. Four checks
 were never seen to fail: the comparison of the checkout's sources with
 sign-off's inputs, the agreement between a rail's log and its voltage file,
 the share of annotated pins, and the sum of the power groups. The pass branch
@@ -307,10 +312,10 @@ Limits of the analyses
   without the pads' current. No dynamic drop was analysed, and the 1.25 scale
   assumes that the grid is linear, which a resistive solve is.
 * The two power runs differ slightly. Sign-off's standard cells add up to
-  43.120 mW in the peak window (its clock, sequential and combinational
-  groups, pads and macros left out), and `make gate-standby` gives 43.676 mW
+  43.028 mW in the peak window (the sum of its instance table without the
+  pads and macros), and `make gate-standby` gives 43.589 mW
   from its own simulation of the same window.
 * The standby window covers 22,630 cycles with 4 SPI frames. A standby with
   more SPI traffic was not simulated.
 * `make gate-standby` and the sign-off run were not repeated for this
-  document. Their outputs were read as the twentieth pass left them.
+  document. Their outputs were read as the twenty-first pass left them.

@@ -66,22 +66,22 @@ and the cycle schedule.
      - Functional resets and a clock gate without test enable broke scan shift.
      - high
      - In test mode every reset comes from `rst_n` alone, and every gate is `sg13g2_slgcp_1` with its test enable on `scan_en`.
-     - scan shift simulation on the final netlist (`make gate-scan`): all four chains return every bit after exactly their length, on the second routed database (runs/second_route.rst) and on the fourth pass (runs/fourth_route.rst), on a copy of the fifth pass's database with its repair-buffer names prefixed (runs/fifth_route.rst), on the sixth pass, the release run (runs/sixth_route.rst), on the seventh (runs/seventh_route.rst), on the eighth (runs/eighth_route.rst), on the twelfth (runs/twelfth_route.rst) on the sixteenth (runs/sixteenth_route.rst), on the seventeenth and eighteenth (runs/seventeenth_route.rst, runs/eighteenth_route.rst), and on the twentieth (runs/twentieth_route.rst); on the ninth pass the final netlist did not compile, its macro clock nets being named like their buffers, and the simulation did not run (runs/ninth_route.rst)
+     - scan shift simulation on the final netlist (`make gate-scan`): all four chains return every bit after exactly their length, on the second routed database (runs/second_route.rst) and on the fourth pass (runs/fourth_route.rst), on a copy of the fifth pass's database with its repair-buffer names prefixed (runs/fifth_route.rst), on the sixth pass, the release run (runs/sixth_route.rst), on the seventh (runs/seventh_route.rst), on the eighth (runs/eighth_route.rst), on the twelfth (runs/twelfth_route.rst) on the sixteenth (runs/sixteenth_route.rst), on the seventeenth and eighteenth (runs/seventeenth_route.rst, runs/eighteenth_route.rst), on the twentieth (runs/twentieth_route.rst), and on the twenty-first (runs/twenty_first_route.rst); on the ninth pass the final netlist did not compile, its macro clock nets being named like their buffers, and the simulation did not run (runs/ninth_route.rst)
    * - R10
      - Turned macros' Metal4 supply stripes ran parallel to the Metal5 straps.
      - high
      - No macro is turned.
-     - floorplan check (orientation: 11 macros at R0 or MX, passing on every placement since the first); sign-off grid and ir pass on the second routed database and on the fourth pass (runs/second_route.rst, runs/fourth_route.rst); grid passes on the fifth pass (runs/fifth_route.rst); grid and ir pass on the sixth (runs/sixth_route.rst), the seventh (runs/seventh_route.rst), the eighth (runs/eighth_route.rst), the twelfth (runs/twelfth_route.rst) the sixteenth (runs/sixteenth_route.rst), the seventeenth and eighteenth (runs/seventeenth_route.rst, runs/eighteenth_route.rst), and the twentieth (runs/twentieth_route.rst); on the ninth grid passes and ir failed on the netlist that did not compile (runs/ninth_route.rst)
+     - floorplan check (orientation: 11 macros at R0 or MX, passing on every placement since the first); sign-off grid and ir pass on the second routed database and on the fourth pass (runs/second_route.rst, runs/fourth_route.rst); grid passes on the fifth pass (runs/fifth_route.rst); grid and ir pass on the sixth (runs/sixth_route.rst), the seventh (runs/seventh_route.rst), the eighth (runs/eighth_route.rst), the twelfth (runs/twelfth_route.rst) the sixteenth (runs/sixteenth_route.rst), the seventeenth and eighteenth (runs/seventeenth_route.rst, runs/eighteenth_route.rst), the twentieth (runs/twentieth_route.rst), and the twenty-first (runs/twenty_first_route.rst); on the ninth grid passes and ir failed on the netlist that did not compile (runs/ninth_route.rst)
    * - R11
      - A BIST read was timed from `A_BIST_CLK` although the read arc starts at `A_CLK`.
      - medium
      - Each macro's clock pins share one net from its own branch, which runs in `bist` mode.
-     - bench `bist`; BIST simulation on the final netlist (`make gate-bist`): all 11 macros pass on the second routed database and on the fourth pass; sign-off timing in `bist` mode on the fourth pass: setup misses on the same mapper path as in func, and hold misses by 0.030 ns at fast on the frame 2 collar (runs/fourth_route.rst); in the fifth pass `bist` hold is met and setup misses by 0.131 ns on a lockup latch path, and the netlist BIST simulation passes on the renamed copy (runs/fifth_route.rst); in the sixth pass `bist` setup misses by 0.562 ns on the frame macros' read paths and hold by 0.006 ns at fast on two endpoints, and the netlist BIST simulation passes (runs/sixth_route.rst); in the eighth pass `bist` hold is met, setup misses by 2.005 ns on the frame read gate's enable and the netlist BIST simulation passes (runs/eighth_route.rst); in the twelfth pass `bist` hold is met, setup misses by 0.611 ns on the transform write-data paths behind the projection write enable, and the netlist BIST simulation passes (runs/twelfth_route.rst); with the fifteenth pass's rounds 3 and 4 replayed on commit 4b7c0cc (build t18c, a partial sign-off run of slack, clocks and electrical, not a clean pass) `bist` setup and hold are met, and no netlist simulation was run on that database (runs/fifteenth_route.rst); in the sixteenth pass `bist` setup (+0.147 ns) and hold are met and the netlist BIST simulation passes (runs/sixteenth_route.rst); in the seventeenth and eighteenth passes `bist` setup and hold are met at every corner (the worst slow setup, on a lockup latch, +0.006 and 0.000 ns with 0.133 ns borrowed) and the netlist BIST simulation passes, done after 5,755 cycles (runs/seventeenth_route.rst, runs/eighteenth_route.rst); in the twentieth pass `bist` setup (+0.138 ns at slow, frame 2's read data) and hold are met at every corner and the netlist BIST simulation passes, done after 5,755 cycles (runs/twentieth_route.rst)
+     - bench `bist`; BIST simulation on the final netlist (`make gate-bist`): all 11 macros pass on the second routed database and on the fourth pass; sign-off timing in `bist` mode on the fourth pass: setup misses on the same mapper path as in func, and hold misses by 0.030 ns at fast on the frame 2 collar (runs/fourth_route.rst); in the fifth pass `bist` hold is met and setup misses by 0.131 ns on a lockup latch path, and the netlist BIST simulation passes on the renamed copy (runs/fifth_route.rst); in the sixth pass `bist` setup misses by 0.562 ns on the frame macros' read paths and hold by 0.006 ns at fast on two endpoints, and the netlist BIST simulation passes (runs/sixth_route.rst); in the eighth pass `bist` hold is met, setup misses by 2.005 ns on the frame read gate's enable and the netlist BIST simulation passes (runs/eighth_route.rst); in the twelfth pass `bist` hold is met, setup misses by 0.611 ns on the transform write-data paths behind the projection write enable, and the netlist BIST simulation passes (runs/twelfth_route.rst); with the fifteenth pass's rounds 3 and 4 replayed on commit 4b7c0cc (build t18c, a partial sign-off run of slack, clocks and electrical, not a clean pass) `bist` setup and hold are met, and no netlist simulation was run on that database (runs/fifteenth_route.rst); in the sixteenth pass `bist` setup (+0.147 ns) and hold are met and the netlist BIST simulation passes (runs/sixteenth_route.rst); in the seventeenth and eighteenth passes `bist` setup and hold are met at every corner (the worst slow setup, on a lockup latch, +0.006 and 0.000 ns with 0.133 ns borrowed) and the netlist BIST simulation passes, done after 5,755 cycles (runs/seventeenth_route.rst, runs/eighteenth_route.rst); in the twentieth pass `bist` setup (+0.138 ns at slow, frame 2's read data) and hold are met at every corner and the netlist BIST simulation passes, done after 5,755 cycles (runs/twentieth_route.rst); in the twenty-first pass `bist` setup (+0.472 ns at slow) and hold are met at every corner and the netlist BIST simulation passes, done after 5,755 cycles (runs/twenty_first_route.rst)
    * - R12
      - A 200 um spare-cell grid left sites 160 um from the nearest group.
      - medium
      - Groups placed region by region, with a row along each macro pin channel.
-     - floorplan check (largest site-to-group distance: 127.8 um of 150 in the placement of commit edc47c7); layout check on the final database: 130.5 um in the second routed database, 130.6 um in the fourth pass, 128.9 um in the fifth (runs/fifth_route.rst), 127.6 um in the sixth (runs/sixth_route.rst), the seventh (runs/seventh_route.rst) and the eighth (runs/eighth_route.rst), 128.8 um in the twelfth (runs/twelfth_route.rst) the sixteenth (runs/sixteenth_route.rst), the seventeenth and the eighteenth (runs/seventeenth_route.rst, runs/eighteenth_route.rst), 130.1 um in the twentieth (runs/twentieth_route.rst)
+     - floorplan check (largest site-to-group distance: 127.8 um of 150 in the placement of commit edc47c7); layout check on the final database: 130.5 um in the second routed database, 130.6 um in the fourth pass, 128.9 um in the fifth (runs/fifth_route.rst), 127.6 um in the sixth (runs/sixth_route.rst), the seventh (runs/seventh_route.rst) and the eighth (runs/eighth_route.rst), 128.8 um in the twelfth (runs/twelfth_route.rst) the sixteenth (runs/sixteenth_route.rst), the seventeenth and the eighteenth (runs/seventeenth_route.rst, runs/eighteenth_route.rst), 130.1 um in the twentieth (runs/twentieth_route.rst), 130.4 um in the twenty-first (runs/twenty_first_route.rst)
    * - P1
      - The timer took a new phase from every `pps` while the output was stopped, so a long standby gained or lost symbols against the host.
      - high

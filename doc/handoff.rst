@@ -11,14 +11,12 @@ of 56 pads.
 
 These notes give what chip integration and test need. The behaviour behind the
 pins is specified in the Carillon-EXC interface specification and the
-Carillon-EXC specification. Figures marked as twentieth pass come from the
-database that the twentieth pass built from the RTL of commit 920aac0 (run
-record Twentieth route), and from its sign-off run, project checks and views,
-which were run from commit 5909cf3. That commit differs from 920aac0 only in
-documents and the testbench. The twentieth pass's GDS is not the layout that
-the present flow makes, since the supply pads' straps are now split into
-fingers (section Sign-off state), and no full pass of the present flow has
-ended. `make handoff` regenerates the figures in the views. Release 1.0 (run record Sixth route, commit 91d6e49) is the last
+Carillon-EXC specification. Figures marked as twenty-first pass come from
+the database that the twenty-first pass built with the flow of commit
+24e9a90 from the RTL of commit 920aac0 (run record Twenty-first route), and
+from its sign-off run, project checks and views, which were run from commit
+fbd4701. That commit has the same flow, constraint and RTL files as 24e9a90.
+`make handoff` regenerates the figures in the views. Release 1.0 (run record Sixth route, commit 91d6e49) is the last
 database named a release; the metal-only ECO document still describes it.
 
 Pins
@@ -198,7 +196,7 @@ the clock of the flop in front of it is low). No chain ends on the first stage
 of a synchronizer. Each lockup latch stands beside the flop that it feeds.
 The 136 flops of the spare-cell groups are on no chain.
 
-.. list-table:: Scan chains (twentieth pass)
+.. list-table:: Scan chains (twenty-first pass)
    :header-rows: 1
 
    * - Chain
@@ -255,7 +253,7 @@ no at-speed capture.
 
 No stuck-at pattern set is delivered, since no ATPG tool was available to the
 project. The chains were shifted in a gate-level simulation of the final
-netlist (`make gate-scan`, twentieth pass), which returned every chain's bits
+netlist (`make gate-scan`, twenty-first pass), which returned every chain's bits
 after its length in cycles. The scan description of the views lists every
 chain element in order and every lockup latch, traced in the database from
 each `scan_in` pad to its `scan_out` pad.
@@ -294,18 +292,18 @@ wait in the FIFO. A soft reset aborts a run and clears `BIST_DONE` and
 
 The march takes 5,120 cycles of operations. From the `BIST_START` write to the
 `STATUS` read that returned `BIST_DONE`, the gate-level run of `make
-gate-bist` on the twentieth pass's final netlist counted 5,755 cycles of `clk`
+gate-bist` on the twenty-first pass's final netlist counted 5,755 cycles of `clk`
 (49.5 us at 116.28 MHz), with `STATUS` 0x00004000, `BIST_RESULT` 0 and every
 macro passing. The testbench reads `STATUS` over SPI in frames of about 2.4 us, so
 the count is an upper bound within one frame and its gap. The RTL testbench's `bist` run
-of the twentieth pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
+of the twenty-first pass's sign-off saw `BIST_DONE` within 5,529 cycles (47.5 us).
 
 Views
 -----
 
 `make handoff` writes the views of the database in `$(FLOW)` to
 `$(FLOW)/handoff`, or to `HANDOFF_OUT` when it is given. It took about two
-and a half minutes in the twentieth pass, most of it in the timing models.
+minutes in the twenty-first pass, most of it in the timing models.
 The database folder is only read. Every table names the database, its sha256
 and the commit of the checkout that made it, and `manifest.csv` lists every
 view with its size and sha256, since the layout views are too large to commit.
@@ -318,7 +316,7 @@ view with its size and sha256, since the layout views are too large to commit.
    * - `views/carillon_exc.gds`, `.def`, `.v`
      - final layout, DEF and netlist as the flow wrote them, with the physical-only cells
    * - `views/carillon_exc_logical.gds`, `.def`, `.v`
-     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 47,335 of the 164,083 instances in the twentieth pass (the kit has no tap cell), with the pads and bond pads kept
+     - the same without the core fill and decap cells, antenna diodes, pad fillers and corners: 47,348 of the 164,031 instances in the twenty-first pass (the kit has no tap cell), with the pads and bond pads kept
    * - `views/carillon_exc.lef`
      - abstract of the die: its outline, one pin for each port on its bond pad (TopMetal2) with direction and use, and every layer that the die uses obstructed over the whole die
    * - `views/carillon_exc_CORNER.lib`
@@ -397,79 +395,82 @@ and passes only when every script fails with its message.
 Sign-off state
 --------------
 
-The design is not signed off. The sign-off run of the twentieth pass ended
-with::
+The design is not signed off. The sign-off run of the twenty-first pass,
+with the kit's extra DRC rules, ended with::
 
-    SIGNOFF OPEN carillon_exc (not signed off): 28 passed; open: routing;
-    not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN carillon_exc (not signed off): 27 passed; open: routing;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every check passed but routing, whose one open item is the pending row
-below: lock, design, size, structure, equivalence with the synthesized
-netlist and with the RTL, placement, clock-domain crossings, the RTL
-testbench and its coverage, mutants, gate-level simulation, parasitics,
-corners, LVS, DRC, the power grid, macros, antenna, slack, clocks,
-electrical, constraints, exceptions, power (71.75 mW in func at typical on
-the workload), IR drop (0.272% on VDD and 0.269% on VSS against 1.6%) and
-the goals. The record check is not applicable in a record run. The kit's
-extra DRC rules were not run, since sign-off leaves them out above 10,000
-cells unless its configuration asks for them, which it now does. Those rules
-hold Slt.c.TM1 and Slt.c.TM2 (a TopMetal1 or TopMetal2 area over 30 um wide
-needs slits), and the twentieth pass's straps from the supply pads to the core
-ring break them: TopMetal1 on the north VSS pad, TopMetal2 on the north and
-south VDD pads and on the west and east VSS pads, where the straps were up to
-64 um wide. These five areas were found by `scripts/check_slits.py` on the
-power grid stage built from the same synthesis inputs with that pass's
-`flow/pdn.tcl`. The flow now splits each strap into fingers (Carillon-EXC
-specification, section Floorplan), and the same check finds no area over
-30 um on the power grid stage it builds. No GDS of the present flow has been
-through sign-off or the extra rules yet. The project's checks on the same build passed: standby power (10.67%
-of full load), scan shift and BIST on the final netlist, the four-state run,
-the layout checks and the stricter antenna deck (10 markers, worst ratio
-201.2, none above 1.1 times its rule).
+below: design, size, structure, equivalence with the synthesized netlist
+and with the RTL, placement, clock-domain crossings, the RTL testbench and
+its coverage, mutants, gate-level simulation, parasitics, corners, LVS, DRC,
+the power grid, macros, antenna, slack, clocks, electrical, constraints,
+exceptions, power (71.66 mW in func at typical on the workload), IR drop
+(0.278% on VDD and 0.270% on VSS against 1.6%) and the goals. The lock check
+was not applicable because that checkout had no locked files beside it, and
+the record check is not applicable in a record run. DRC ran 863 rules, the
+extra deck's among them, with the kit's SRAMs, pads, corners, pad fillers
+and bond pads as black boxes; it found no marker, and 693 Pad.fR markers
+where a bond pad meets its I/O cell were noted and not counted. The extra
+deck holds Slt.c.TM1 and Slt.c.TM2 (a TopMetal1 or TopMetal2 area over 30 um
+wide needs slits); the straps from the supply pads to the core ring are
+split into fingers of at most 29.5 um (Carillon-EXC specification, section
+Floorplan), and `make slits` finds no such area in the final GDS. The
+project's checks on the same build passed: standby power (10.72% of full
+load), scan shift and BIST on the final netlist, the four-state run, the
+layout checks, the slit check and the stricter antenna deck (8 markers,
+worst ratio 200.3, none above 1.1 times its rule).
 
-.. list-table:: Timing at sign-off (twentieth pass), worst slack in ns, output ports included
+.. list-table:: Timing at sign-off (twenty-first pass), worst slack in ns, output ports included
    :header-rows: 1
 
    * - Check
      - slow_1p08V_125C
      - typ_1p20V_25C
      - fast_1p32V_m40C
-   * - setup, func and bist
-     - 0.138
-     - 1.515
-     - 2.012
+   * - setup, func
+     - 0.224
+     - 1.904
+     - 2.357
+   * - setup, bist
+     - 0.472
+     - 1.904
+     - 2.357
    * - output setup, func and bist
-     - 0.691
-     - 0.752
-     - 0.835
+     - 0.938
+     - 0.899
+     - 0.919
    * - hold, func and bist
-     - 0.122
-     - 0.107
-     - 0.088
+     - 0.149
+     - 0.108
+     - 0.082
    * - setup, shift
-     - 15.575
-     - 17.068
-     - 17.712
+     - 15.870
+     - 17.198
+     - 17.793
    * - hold, shift
-     - 0.020
-     - 0.107
-     - 0.088
+     - 0.149
+     - 0.108
+     - 0.082
    * - recovery, func and bist
-     - 0.618
-     - 3.700
-     - 5.387
+     - 0.577
+     - 3.732
+     - 5.461
+   * - removal, func and bist
+     - 0.844
+     - 0.436
+     - 0.227
 
-The slow setup figure of 0.138 ns is frame 2's read data, from the macro's
-`A_DOUT[4]` into `read_data[4]`. No lockup latch borrows time in the
-sign-off timing reports. The worst hold is the shift figure at slow, from the
-`host_data[3]` port into `u_host_rx.data_q[3]`. It is met, but it is the
-thinnest margin of the pass: in shift the host port's registers take `clk`
-through the host clock mux's test input, behind the delay cells that the second repair round put on that input, and their clock arrives 6.159 ns after `clk`
-at slow against the port's 5.0 ns input delay, which one hold buffer of
-0.755 ns covers. `tables/timing.rst` of the views gives every
-check in every mode and corner.
+The slow setup figure of 0.224 ns runs from the BIST controller's busy flag
+`u_mbist_ctrl.bist_busy` into the enable of the transform branch clock gate
+`u_clock_reset.u_transform_gate`. The worst hold, 0.082 ns at fast in func
+and shift alike, runs from `u_envelope.peak_sq[5]` into the scan input of
+`u_xform_engine.bank_write_data[58]`. Both are met with thin margins.
+`tables/timing.rst` of the views gives every check in every mode and
+corner.
 
-.. list-table:: Pending rows (twentieth pass)
+.. list-table:: Pending rows (twenty-first pass)
    :header-rows: 1
 
    * - Row
@@ -481,12 +482,11 @@ check in every mode and corner.
 
 The following weaknesses are known and are not covered by a sign-off check:
 
-* The twentieth pass's GDS breaks the kit's slit rules Slt.c.TM1 and
-  Slt.c.TM2 at five supply pad straps, as given in section Sign-off state.
-  The present flow's power grid passes `make slits-pdn`, which streams the
-  pdn stage's database with the kit's cells and pads and checks every
-  TopMetal1 and TopMetal2 area, but its final GDS has not been made or
-  checked.
+* Sign-off's DRC treats the kit's SRAMs, pads, corners, pad fillers and
+  bond pads as black boxes. The kit's extra deck, run on the whole die
+  outside sign-off before the repair rounds, reported Pad.kR (576) and
+  Pad.d1R (4) inside the bond pads and pad cells, which come with the kit's
+  own layouts and were not traced.
 * The routing check's top-layer item is a tool row. `scripts/check_routing_layers.py`,
   run on the routed DEF by `make layout-checks`, stands in for it and finds no
   signal or clock wire above Metal5.
@@ -502,26 +502,26 @@ The following weaknesses are known and are not covered by a sign-off check:
   unchecked.
 * Sign-off's antenna check does not see a net whose only diode is joined
   above the layer being summed. The stricter antenna deck (`make
-  antenna-strict`) found 10 markers in the twentieth pass (worst ratio 201.2),
-  none in the eighteenth, 15 in the seventeenth and 18 in the sixteenth, none
-  above 1.1 times its rule.
+  antenna-strict`) found 8 markers in the twenty-first pass (worst ratio
+  200.3 against 220), 10 in the twentieth, none in the eighteenth, 15 in the
+  seventeenth and 18 in the sixteenth, none above 1.1 times its rule.
 * The clock tree is balanced to its latest group rather than designed to an
-  insertion target: the mean insertion is 6.011 ns at slow, 3.721 ns at
-  typical and 2.445 ns at fast (`final_clock_*.rpt` of the twentieth pass),
-  and the spread of register arrivals is 4.69 ns at slow between the 1st and
-  99th percentile. The macros' clock pins come 0.41 to 0.86 ns before their
-  registers at slow, against the plan's 0.3 to 0.5 ns.
-* The frame 0 read-data load gate `_50184_` (`sg13g2_slgcp_1`) stands at
-  (886, 2,066) um, in the channel between the frame 2 and frame 0 macros, and
-  gates the 64 `read_data` registers of frame 0. Its tree net
-  `clknet_2_1_1_clock_gates_2_7233` is driven by one `sg13g2_buf_8` at
-  (919, 1,302) um to seven clock gates over about 280 by 1,460 um, and the
-  gate is the farthest of them, 764 um north of the driver (traced in the
-  twentieth pass's final database). Its `CLK` pin sees 889 ps of slew at
-  typical, 1,119 ps at slow and 723 ps at fast, the worst of the flow's clock
-  report, which finds 41 pins over 150 ps at typical among 6,130 that include
-  the clock gates' own pins. Sign-off's clock-pin slew counts only the
-  registers' and macros' clock pins (104.0 ps over 5,966 pins).
+  insertion target: the mean insertion is 6.143 ns at slow, 3.797 ns at
+  typical and 2.497 ns at fast (`final_clock_*.rpt` of the twenty-first
+  pass), and the spread of register arrivals is 4.91 ns at slow between the
+  1st and 99th percentile. The macros' clock pins come 0.37 to 0.79 ns before
+  their registers at slow, against the plan's 0.3 to 0.5 ns: the five frame
+  macros, the two symbol-buffer macros and bank 3 lie outside it.
+* The read-data load gates of frame 4 (`_50180_`, at (867, 601) um) and of
+  frame 0 (`_50184_`, at (882, 2,064) um), both `sg13g2_slgcp_1`, hang with
+  five other clock gates on one tree net, `clknet_2_1_1_clock_gates_2_7233`,
+  driven by one `sg13g2_buf_8` at (915, 1,300) um over about 280 by 1,460 um
+  (traced in the twenty-first pass's final database). `_50180_`, 699 um south
+  of the driver, has the worst clock-pin slew of the flow's clock report:
+  570 ps at typical, 783 ps at slow and 439 ps at fast. That report finds 41
+  pins over 150 ps at typical among 6,130 that include the clock gates' own
+  pins. Sign-off's clock-pin slew counts only the registers' and macros'
+  clock pins (121.3 ps over 5,966 pins).
 * A stage of the flow repeats exactly only at the same thread count and with
   the same tools. `flow/openroad.sh` takes the checkout path and the shell
   environment out of every OpenROAD stage, and synthesis gave the same netlist
@@ -529,8 +529,8 @@ The following weaknesses are known and are not covered by a sign-off check:
   repeat. Synthesis of the eighteenth pass's commit 16ed7ea on the present
   machine gave the same size as that pass, 32,817 cells in sign-off's size
   check (`signoff run --only size`), which counts 40 cells more than the flow (as many as the signal pads), and
-  32,777 standard cells in the flow's own count. The twentieth pass's
-  synthesis gave 32,682 and 32,642.
+  32,777 standard cells in the flow's own count. The twentieth and
+  twenty-first passes' synthesis gave 32,682 and 32,642.
 * The timing models' input slacks are checked against sign-off within
   400 ps only, since the model carries no derate on its setup and hold
   values, and the ports bounded by `set_max_delay -ignore_clock_latency`
@@ -540,4 +540,4 @@ The following weaknesses are known and are not covered by a sign-off check:
 * The hand-off bad-input test missed one case in release 1.0's run, on a
   chain length written into the test (`handoff-test-scan-cut`); the test now
   matches any count, and it caught 22 of 22 broken inputs in the twentieth
-  pass.
+  and twenty-first passes.

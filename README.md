@@ -19,21 +19,25 @@ one `make signoff` from a clean checkout builds everything and runs the full
 sign-off in all three modes and corners, the project's own checks, the
 hand-off views and the analyses.
 
-The latest pass is the twentieth (runs/twentieth_route.rst), the first
-layout of the RTL of commit 920aac0: `make signoff SIGNOFF_ARGS=--record` in
-a fresh clone of that commit with an empty build folder, at the Makefile's 8
-threads. The flow ran to the filled GDS. Its first sign-off run was stopped
-before it ended, so the sign-off run, the project checks, the hand-off views
-and the analyses were run again on the pass's own databases from a fresh
-clone of commit 5909cf3, which changes only documents and the bench. That
-sign-off run ended SIGNOFF OPEN with 28 checks passed and one open: routing,
-on its `tool:` row alone (the check counts the bond pads' own TopMetal2 pins
-on the 40 port nets as routing above Metal5). Setup, hold, recovery, removal,
-pulse width, the port skews, clock-pin slew, electrical, LVS, DRC, antenna,
-IR drop, power, the gate-level checks, equivalence and the mutants passed,
-and so did every project check. It wrote runs/signoff.csv and the layout
-picture above. The eighteenth pass (runs/eighteenth_route.rst, commit
-16ed7ea), the last layout of the RTL before 920aac0, ended the same way.
+The latest pass is the twenty-first (runs/twenty_first_route.rst), the
+first layout with the supply pad straps split into fingers (commit 24e9a90,
+RTL of 920aac0). `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+24e9a90 with an empty build folder, at the Makefile's 8 threads, ran to the
+first repair round and was stopped in the second. Rounds 2 to 4 were then
+run by hand with the `8_eco` recipe's commands from round 1's database in
+the same build folder, and `make signoff SIGNOFF_ARGS=--record` from a clone
+of fbd4701 (the same flow, constraint and RTL files) built the finish stage
+and the filled GDS with seal ring and ran the rest. The sign-off run, with
+the kit's extra DRC rules, ended SIGNOFF OPEN with 27 checks passed and one
+open: routing, on its `tool:` row alone (the check counts the bond pads' own
+TopMetal2 pins on the 40 port nets as routing above Metal5); lock was not
+applicable in that clone, which had no locked files beside it. Setup, hold,
+recovery, removal, pulse width, the port skews, clock-pin slew, electrical,
+LVS, DRC with the extra rules, antenna, IR drop, power, the gate-level
+checks, equivalence and the mutants passed, and so did every project check,
+the slit check on the final GDS among them, the hand-off views and the
+analyses. It wrote runs/signoff.csv, and the layout picture above is its
+final database.
 
 Commit 16ed7ea runs every OpenROAD stage with address randomization off
 (`setarch -R`), since two runs of the tree stage on the same placed
@@ -45,36 +49,30 @@ The nineteenth pass (runs/nineteenth_route.rst), started as the release
 run of release 1.1 from commit 0f482fa, was stopped after its second repair
 round, because its rounds took about an hour each on this machine; it gave
 no verdict. Its commit adds the LEF and Liberty views and their check to
-`make handoff`, which the twentieth pass ran on its final database.
+`make handoff`, which the twenty-first pass ran on its final database.
 
 Release 1.0 is the sixth pass (runs/sixth_route.rst), `make signoff` in a
 fresh clone of commit 91d6e49: SIGNOFF FAIL with 24 checks passed. The
-hand-off notes and the analyses describe the twentieth pass's database;
+hand-off notes and the analyses describe the twenty-first pass's database;
 the metal-only ECO document still describes release 1.0's, and its stage
 (`make eco-metal`) was last run on that database from a checkout at
 commit 6032325. Since 91d6e49
 the flow has changed only in the clock tree (flow/cts.tcl,
 flow/clock_balance.tcl), in the repair rounds (flow/eco.tcl,
-flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in
+flow/eco_common.tcl, `ECO_ROUNDS` in flow/physical.mk), in the supply pad
+straps (flow/pdn.tcl, 24e9a90), in
 `read_corner_spef` and the stage paths (flow/common.tcl), in the way
 OpenROAD is started (flow/openroad.sh), and in the bench's clock generator
 (tb/carillon_exc_tb.sv, 6a8aeb7, the same clocks from two initial blocks in
 place of a fork). The RTL changed in 920aac0 (the start decision's frame
 ready), and no constraint file changed.
 
-The twentieth pass's GDS is no longer what the flow makes. Its straps from
-the supply pads to the core ring were up to 64 um wide and break the kit's
-slit rules Slt.c.TM1 and Slt.c.TM2 (a TopMetal1 or TopMetal2 area over 30 um
-wide needs slits). Those rules are in the kit's extra deck, which sign-off
-leaves out above 10,000 cells unless asked, and `signoff/carillon_exc.toml`
-now asks for it. `flow/pdn.tcl` now splits each strap into fingers of at
-most 29.5 um, and `scripts/check_slits.py` checks every top-metal area: on
-the power grid stage with the old straps it finds five areas over 30 um, and
-with the new straps none. No full pass of the present flow has reached the
-GDS or sign-off yet. The twenty-first pass (runs/twenty_first_route.rst,
-commit 24e9a90) was in its second repair round when its record was written,
-with 0 routing violations and no slit area on its routed database, so the
-figures below are the twentieth pass's.
+`flow/pdn.tcl` splits each strap from a supply pad to the core ring into
+fingers of at most 29.5 um, so that no TopMetal1 or TopMetal2 area is over
+30 um wide, as the kit's slit rules Slt.c.TM1 and Slt.c.TM2 ask. Those rules
+are in the kit's extra deck, which sign-off leaves out above 10,000 cells
+unless asked, and `signoff/carillon_exc.toml` asks for it. Passes up to the
+twentieth broke both rules at five straps (run record Twenty-first route).
 
 The routing `tool:` row of `signoff/pending` is its only row. A pass that
 misses any other item fails sign-off outright.
@@ -92,26 +90,27 @@ macros take 51.7% of the core at the floorplan; 52% gives a core of 1,937.5 um
 and a die of 2,663 um, and the floorplan uses 1,944 um in a 2,670 um die
 (Carillon-EXC specification, section RTL freeze).
 
-Figures below come from the twentieth pass (runs/twentieth_route.rst,
-layout of commit 920aac0) unless the column names another run, at the slow
-corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty unless named.
+Figures below come from the twenty-first pass (runs/twenty_first_route.rst,
+layout of commit 24e9a90, RTL of 920aac0) unless the column names another
+run, at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns
+uncertainty unless named.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow corner | WNS >= 0 on the routed layout | twentieth pass, sign-off: met in every mode and corner; +0.138 ns in func and bist (frame 2's read data); +1.515 ns at typical, +2.012 ns at fast; output setup +0.691 ns; recovery +0.618 ns. Eighteenth pass 0.000 ns at a borrowing lockup latch | runs/twentieth_route.rst |
-| hold, every corner and mode | >= 0 with 50 ps uncertainty | twentieth pass, sign-off: met in every mode and corner, worst +0.020 ns (shift at slow, `host_data[3]` into the host port's first register); func +0.088 ns at fast. Eighteenth pass +0.073 ns | runs/twentieth_route.rst |
-| clock-pin slew | at most 150 ps at typical | twentieth pass, sign-off: 104.0 ps, 0 of 5,966 clock pins over; the flow's clock report, which counts 6,130 pins with the clock gates', finds 41 over 150 ps at typical (worst 889 ps at the clock gate `_50184_`) | runs/twentieth_route.rst |
-| port skew | within the port budgets | twentieth pass, sign-off: met; shift 0.767 ns at slow against 1.2 (the SPI acknowledge synchronizer), 0.616 ns at typical, 0.607 ns at fast; func 0.267 ns against 0.5. Sixteenth pass: 1.329 ns in shift at slow, failed | runs/twentieth_route.rst |
-| clock insertion | reported per corner | twentieth pass: mean 6.011 ns slow, 3.721 ns typical, 2.445 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt |
-| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | twentieth pass, final, slow: 0.41 to 0.86 ns (banks 0.41 to 0.60, frames 0.51 to 0.74, symbol buffers 0.76 and 0.86), partly outside the plan | build/flow/reports/final_clock_slow.rpt |
+| setup, slow corner | WNS >= 0 on the routed layout | twenty-first pass, sign-off: met in every mode and corner; +0.224 ns in func (the BIST busy flag into the transform branch clock gate), +0.472 ns in bist; +1.904 ns at typical, +2.357 ns at fast; output setup +0.938 ns; recovery +0.577 ns. Twentieth pass +0.138 ns | runs/twenty_first_route.rst |
+| hold, every corner and mode | >= 0 with 50 ps uncertainty | twenty-first pass, sign-off: met in every mode and corner, worst +0.082 ns at fast in func and shift (`peak_sq[5]` into the scan input of `bank_write_data[58]`); +0.149 ns at slow, +0.108 ns at typical. Twentieth pass +0.020 ns | runs/twenty_first_route.rst |
+| clock-pin slew | at most 150 ps at typical | twenty-first pass, sign-off: 121.3 ps, 0 of 5,966 clock pins over; the flow's clock report, which counts 6,130 pins with the clock gates', finds 41 over 150 ps at typical (worst 570 ps at the clock gate `_50180_`) | runs/twenty_first_route.rst |
+| port skew | within the port budgets | twenty-first pass, sign-off: met; shift 0.768 ns at slow against 1.2, 0.403 ns at typical, 0.332 ns at fast; func at slow 0.104 ns on `clk` against 0.5, 0.222 ns on `host_clk` against 1.2, 1.025 ns on `spi_sck` against 1.5. Sixteenth pass: 1.329 ns in shift at slow, failed | runs/twenty_first_route.rst |
+| clock insertion | reported per corner | twenty-first pass: mean 6.143 ns slow, 3.797 ns typical, 2.497 ns fast; no insertion target is designed for: the tree is balanced to its latest group | build/flow/reports/final_clock_*.rpt |
+| macro clock offset | 0.3 to 0.5 ns before the registers within 150 um | twenty-first pass, final, slow: 0.37 to 0.79 ns (banks 0.37 to 0.54, frames 0.57 to 0.79, symbol buffers 0.71 and 0.73); seven macros lie outside the plan | build/flow/reports/final_clock_slow.rpt |
 | utilization | 52% at RTL freeze | 60.3% final | `make layout-checks` |
 | symbol time at 32 iterations | at most 675,000 cycles | 381,125 cycles | sign-off bench |
-| standard cells | about 31,000 (limit 62,000) | 32,682 at synthesis in sign-off's count (32,642 in the flow's, 30,245 without buffers and ties), 47,212 final | runs/twentieth_route.rst |
-| static IR drop | at most 1.6% per rail at the workload's power | sign-off 0.272% VDD and 0.269% VSS; `make analyses` 0.340% and 0.337% at 1.25 times the workload's 57.3 mW | sign-off and `make analyses` |
-| standby power | standard cells at most 15% of full load | 10.67% (4.662 of 43.676 mW), pass | `make gate-standby` |
-| spare cells | a group within 150 um of every site | 130.1 um, 136 groups | `make layout-checks` |
-| decap | at least half of the filler area | 86.8% | `make layout-checks` |
-| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass without the kit's extra rules, 0 router violations; the stricter antenna deck passes (10 markers, worst ratio 201.2, none above 1.1 times its rule). The extra rules' Slt.c.TM1 and Slt.c.TM2 fail at five supply pad straps (found by `scripts/check_slits.py` on the power grid stage of the same flow); the present flow's power grid stage has none (`make slits-pdn`) | sign-off, `make antenna-strict`, `make slits-pdn` |
+| standard cells | about 31,000 (limit 62,000) | 32,682 at synthesis in sign-off's count (32,642 in the flow's, 30,245 without buffers and ties), 47,225 final | runs/twenty_first_route.rst |
+| static IR drop | at most 1.6% per rail at the workload's power | sign-off 0.278% VDD and 0.270% VSS; `make analyses` 0.347% and 0.338% at 1.25 times the workload's 57.2 mW | sign-off and `make analyses` |
+| standby power | standard cells at most 15% of full load | 10.72% (4.671 of 43.589 mW), pass | `make gate-standby` |
+| spare cells | a group within 150 um of every site | 130.4 um, 136 groups | `make layout-checks` |
+| decap | at least half of the filler area | 87.0% | `make layout-checks` |
+| final GDS | no antenna, density, DRC or LVS error | sign-off antenna, LVS and DRC pass with the kit's extra rules (863 rules, Slt.c.TM1 and Slt.c.TM2 among them), 0 router violations; the slit check finds no top-metal area over 30 um wide; the stricter antenna deck passes (8 markers, worst ratio 200.3, none above 1.1 times its rule) | sign-off, `make slits`, `make antenna-strict` |
 | scan shift, BIST on the final netlist | every chain and every macro | scan and BIST pass (BIST done after 5,755 cycles) | `make gate-scan`, `make gate-bist` |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 (2 others equivalent) and 18 of 20 | sign-off |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | sign-off |
