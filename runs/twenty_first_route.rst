@@ -266,11 +266,11 @@ unless named). Each ended with 0 routing violations.
 
 The final database has 47,225 cells, 843,408 um2 of cells and 60.3% of the
 core (`make layout-checks`). The finish stage and the GDS with seal ring and
-fill took 14 minutes. The finish stage's own report reads -5.345 ns of
-setup at slow (`final_corners.rpt`): that is the flow's `tx_clk` figure,
-which times the divided clock with the slow corner's latency mixed in, and
-which sign-off, one corner at a time, does not see; it was -5.7 ns in
-earlier passes.
+fill took 14 minutes. The finish stage's own report reads +0.224 ns in the
+`clk` group at slow, as sign-off does, and -5.345 ns in the `tx_clk` group,
+the known artifact of reading the forwarded clock with both corners loaded
+(-5.355 ns in the twentieth pass, -5.780 ns in the eighteenth); sign-off,
+one corner at a time, gives +0.938 ns at the `tx` outputs.
 
 The flow's clock report of the final database (`final_clock_*.rpt`, func
 constraints, 6,130 clock pins with the clock gates' own):
