@@ -31,7 +31,8 @@ and the filled GDS with seal ring and ran the rest. The sign-off run, with
 the kit's extra DRC rules, ended SIGNOFF OPEN with 27 checks passed and one
 open: routing, on its `tool:` row alone (the check counts the bond pads' own
 TopMetal2 pins on the 40 port nets as routing above Metal5); lock was not
-applicable in that clone, which had no locked files beside it. Setup, hold,
+applicable in that clone, which had no locked files beside it (`make ci`
+compares them, with `signoff lock` and in its design run). Setup, hold,
 recovery, removal, pulse width, the port skews, clock-pin slew, electrical,
 LVS, DRC with the extra rules, antenna, IR drop, power, the gate-level
 checks, equivalence and the mutants passed, and so did every project check,
