@@ -209,7 +209,8 @@ resized), put 26 delay cells ahead of the port registers and 282 diodes
 beside macro inputs, and changed 1,791 cells in all. Three antenna rounds
 followed (44, 7 and 1 nets over the rule), and the round ended at 04:00, after
 131 minutes, with 0 routing violations, 46,933 cells and 60.2% of the core.
-The second round (shift) read 0.000 ns of setup and -3.519 ns of hold at slow
+The second round (shift) read no setup miss (worst slack +5.849 ns) and
+-3.519 ns of hold at slow
 before its repairs (twentieth pass -3.285 ns), in the first part and again
 when it was run in the second.
 
